@@ -1,0 +1,523 @@
+// Neighbor stream writer
+module ciip_nbr_writer (
+  input  logic         clk,
+  input  logic         core_reset,
+  input  logic         scan_en,
+
+  input  logic         nbr_valid,
+  output logic         nbr_ready,
+  input  logic [159:0] nbr_data,
+
+  output logic         set_valid,
+  output logic [2:0]   set_parts,
+  output logic [7:0]   set_above_base,
+  output logic [7:0]   set_left_base,
+  output logic [5:0]   set_tmpl_base,
+  input  logic         set_release,
+
+  input  logic         nbr_above_read,
+  input  logic [7:0]   nbr_above_addr,
+  output logic [39:0]  nbr_above_data,
+  input  logic         nbr_left_read,
+  input  logic [7:0]   nbr_left_addr,
+  output logic [39:0]  nbr_left_data,
+  input  logic         recon_tmpl_read,
+  input  logic [5:0]   recon_tmpl_addr,
+  output logic [159:0] recon_tmpl_data
+);
+
+  // Largest set, 64x64, in words of each store
+  localparam logic [8:0] LARGEST_SET_WORDS = 9'd85;
+
+  logic         unit_clk;
+  logic         unit_active;
+
+  // packet parser
+  logic         expect_header;
+  logic [1:0]   part;
+  logic [1:0]   line;
+  logic [1:0]   header_wcode;
+  logic [1:0]   header_hcode;
+  logic         alloc_pending;
+  logic [5:0]   line_words_done;
+  logic [3:0]   block_index;
+  logic [7:0]   above_pointer;
+  logic [7:0]   left_pointer;
+  logic [1:0]   current_set;
+
+  // line sizes of the current packet
+  logic [4:0]   width_blocks;
+  logic [4:0]   height_blocks;
+  logic [4:0]   template_blocks;
+  logic [5:0]   line_words;
+  logic [5:0]   line_words_left;
+  logic [2:0]   beat_words;
+  logic         line_last_beat;
+  logic         line_is_blocks;
+  logic         line_to_left;
+  logic         line_ends_part;
+  logic         above_part_end;
+  logic         left_part_end;
+  logic         blocks_last;
+  logic [6:0]   set_above_words;
+  logic [6:0]   set_left_words;
+
+  // set table, one entry per template slot
+  logic [3:0]   entry_valid;
+  logic [7:0]   entry_above_base [4];
+  logic [7:0]   entry_left_base [4];
+  logic [6:0]   entry_above_words [4];
+  logic [6:0]   entry_left_words [4];
+  logic [2:0]   entry_above_done [4];
+  logic [2:0]   entry_left_done [4];
+  logic [3:0]   entry_blocks_done;
+  logic [1:0]   table_head;
+  logic [1:0]   table_tail;
+  logic [7:0]   above_tail;
+  logic [7:0]   left_tail;
+  logic [8:0]   above_free;
+  logic [8:0]   left_free;
+  logic         table_full;
+  logic         set_fits;
+  logic         largest_fits;
+  logic         allocate;
+  logic         release_set;
+
+  // line buffers and write registers for the two neighbor stores
+  logic [159:0] above_beat [2];
+  logic [7:0]   above_beat_addr [2];
+  logic [1:0]   above_beat_last_word [2];
+  logic [1:0]   above_beat_set [2];
+  logic [1:0]   above_beat_part [2];
+  logic [1:0]   above_beat_marks;
+  logic         above_write_index;
+  logic         above_read_index;
+  logic [1:0]   above_entries;
+  logic [1:0]   above_word;
+  logic         above_pending;
+  logic [7:0]   above_write_addr;
+  logic [39:0]  above_write_data;
+  logic         above_write_mark;
+  logic [1:0]   above_write_set;
+  logic [1:0]   above_write_part;
+
+  logic [159:0] left_beat [2];
+  logic [7:0]   left_beat_addr [2];
+  logic [1:0]   left_beat_last_word [2];
+  logic [1:0]   left_beat_set [2];
+  logic [1:0]   left_beat_part [2];
+  logic [1:0]   left_beat_marks;
+  logic         left_write_index;
+  logic         left_read_index;
+  logic [1:0]   left_entries;
+  logic [1:0]   left_word;
+  logic         left_pending;
+  logic [7:0]   left_write_addr;
+  logic [39:0]  left_write_data;
+  logic         left_write_mark;
+  logic [1:0]   left_write_set;
+  logic [1:0]   left_write_part;
+
+  // block buffer and write register for the reconstructed template store
+  logic [159:0] block_beat [2];
+  logic [5:0]   block_beat_addr [2];
+  logic [1:0]   block_beat_marks;
+  logic         block_write_index;
+  logic         block_read_index;
+  logic [1:0]   block_entries;
+  logic         block_pending;
+  logic [5:0]   block_write_addr;
+  logic [159:0] block_write_data;
+  logic         block_write_mark;
+  logic [1:0]   block_write_set;
+
+  logic         beat_taken;
+  logic         data_taken;
+  logic         push_above;
+  logic         push_left;
+  logic         push_block;
+  logic         pop_above;
+  logic         pop_left;
+  logic         pop_block;
+  logic         above_written;
+  logic         left_written;
+  logic         block_written;
+  logic         above_load;
+  logic         left_load;
+  logic         block_load;
+  logic [1:0]   above_entries_next;
+  logic [1:0]   left_entries_next;
+  logic [1:0]   block_entries_next;
+  logic         expect_header_next;
+  logic [1:0]   part_next;
+  logic [1:0]   line_next;
+  logic         ready_next;
+
+  assign beat_taken = nbr_valid & nbr_ready;
+  assign data_taken = beat_taken & ~expect_header;
+
+  // Size the lines from the packet header
+  // In words of four samples, a template line is 2*NB + 2, a luma line
+  // 2*NB + 1 and a chroma line W/8 + 1 or H/8 + 1, with NB = W/8 + H/8.
+  assign width_blocks    = 5'd1 << header_wcode;
+  assign height_blocks   = 5'd1 << header_hcode;
+  assign template_blocks = width_blocks + height_blocks;
+  assign set_above_words = {template_blocks, 2'b00} + {1'b0, width_blocks, 1'b0} + 7'd5;
+  assign set_left_words  = {template_blocks, 2'b00} + {1'b0, height_blocks, 1'b0} + 7'd5;
+
+  always_comb begin
+    line_is_blocks = 1'b0;
+    line_to_left   = line[0];
+    line_ends_part = 1'b0;
+    line_words     = 6'd0;
+    case (part)
+      2'd0: begin
+        line_is_blocks = line == 2'd2;
+        line_ends_part = line == 2'd2;
+        line_words     = {template_blocks, 1'b0} + 6'd2;
+      end
+      2'd1: begin
+        line_ends_part = line == 2'd1;
+        line_words     = {template_blocks, 1'b0} + 6'd1;
+      end
+      default: begin
+        line_ends_part = line == 2'd3;
+        line_words     = line[0] ? {1'b0, height_blocks} + 6'd1 : {1'b0, width_blocks} + 6'd1;
+      end
+    endcase
+  end
+
+  // Find the last line of each store in the packet
+  assign above_part_end = (part == 2'd2) ? (line == 2'd2) : (line == 2'd0);
+  assign left_part_end  = (part == 2'd2) ? (line == 2'd3) : (line == 2'd1);
+
+  assign line_words_left = line_words - line_words_done;
+  assign line_last_beat  = line_words_left <= 6'd4;
+  assign beat_words      = line_last_beat ? line_words_left[2:0] : 3'd4;
+  assign blocks_last     = {1'b0, block_index} == template_blocks - 5'd1;
+
+  assign push_block = data_taken & line_is_blocks;
+  assign push_above = data_taken & ~line_is_blocks & ~line_to_left;
+  assign push_left  = data_taken & ~line_is_blocks & line_to_left;
+
+  // Space in the stores for a new set
+  assign table_full   = entry_valid[table_tail];
+  assign largest_fits = ~table_full & (above_free >= LARGEST_SET_WORDS) & (left_free >= LARGEST_SET_WORDS);
+  assign set_fits     = ~table_full
+                      & (above_free >= {2'd0, set_above_words})
+                      & (left_free >= {2'd0, set_left_words});
+  assign allocate     = alloc_pending & set_fits;
+  assign release_set  = set_release & entry_valid[table_head];
+
+  // Follow the packet structure
+  always_comb begin
+    expect_header_next = expect_header;
+    part_next          = part;
+    line_next          = line;
+    if (beat_taken) begin
+      if (expect_header) begin
+        expect_header_next = 1'b0;
+        line_next          = 2'd0;
+      end else if (line_is_blocks ? blocks_last : line_last_beat) begin
+        line_next = line + 2'd1;
+        if (line_ends_part) begin
+          expect_header_next = 1'b1;
+          part_next          = (part == 2'd2) ? 2'd0 : part + 2'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (core_reset) begin
+      expect_header   <= 1'b1;
+      part            <= 2'd0;
+      line            <= 2'd0;
+      alloc_pending   <= 1'b0;
+      line_words_done <= 6'd0;
+      block_index     <= 4'd0;
+    end else begin
+      expect_header <= expect_header_next;
+      part          <= part_next;
+      line          <= line_next;
+      if (allocate)
+        alloc_pending <= 1'b0;
+      if (beat_taken) begin
+        if (expect_header) begin
+          header_wcode    <= nbr_data[3:2];
+          header_hcode    <= nbr_data[5:4];
+          line_words_done <= 6'd0;
+          block_index     <= 4'd0;
+          if (part == 2'd0) begin
+            alloc_pending <= 1'b1;
+            current_set   <= table_tail;
+            above_pointer <= above_tail;
+            left_pointer  <= left_tail;
+          end
+        end else if (line_is_blocks) begin
+          block_index <= block_index + 4'd1;
+        end else begin
+          line_words_done <= line_last_beat ? 6'd0 : line_words_done + 6'd4;
+          if (line_to_left)
+            left_pointer <= left_pointer + {5'd0, beat_words};
+          else
+            above_pointer <= above_pointer + {5'd0, beat_words};
+        end
+      end
+    end
+  end
+
+  // Allocate and release sets in order
+  always_ff @(posedge unit_clk) begin
+    if (core_reset) begin
+      entry_valid <= 4'd0;
+      table_head  <= 2'd0;
+      table_tail  <= 2'd0;
+      above_tail  <= 8'd0;
+      left_tail   <= 8'd0;
+      above_free  <= 9'd256;
+      left_free   <= 9'd256;
+    end else begin
+      above_free <= above_free
+                  - (allocate ? {2'd0, set_above_words} : 9'd0)
+                  + (release_set ? {2'd0, entry_above_words[table_head]} : 9'd0);
+      left_free  <= left_free
+                  - (allocate ? {2'd0, set_left_words} : 9'd0)
+                  + (release_set ? {2'd0, entry_left_words[table_head]} : 9'd0);
+      if (release_set) begin
+        entry_valid[table_head] <= 1'b0;
+        table_head              <= table_head + 2'd1;
+      end
+      if (allocate) begin
+        entry_valid[table_tail]       <= 1'b1;
+        entry_above_base[table_tail]  <= above_tail;
+        entry_left_base[table_tail]   <= left_tail;
+        entry_above_words[table_tail] <= set_above_words;
+        entry_left_words[table_tail]  <= set_left_words;
+        table_tail                    <= table_tail + 2'd1;
+        above_tail                    <= above_tail + {1'b0, set_above_words};
+        left_tail                     <= left_tail + {1'b0, set_left_words};
+      end
+    end
+  end
+
+  // Mark the parts of each set as their last words land
+  always_ff @(posedge unit_clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (core_reset || (allocate && table_tail == s[1:0])) begin
+        entry_above_done[s]  <= 3'd0;
+        entry_left_done[s]   <= 3'd0;
+        entry_blocks_done[s] <= 1'b0;
+      end else begin
+        if (above_written && above_write_mark && above_write_set == s[1:0])
+          entry_above_done[s][above_write_part] <= 1'b1;
+        if (left_written && left_write_mark && left_write_set == s[1:0])
+          entry_left_done[s][left_write_part] <= 1'b1;
+        if (block_written && block_write_mark && block_write_set == s[1:0])
+          entry_blocks_done[s] <= 1'b1;
+      end
+    end
+  end
+
+  // Present the oldest set
+  assign set_valid      = entry_valid[table_head];
+  assign set_parts      = entry_above_done[table_head]
+                        & entry_left_done[table_head]
+                        & {2'b11, entry_blocks_done[table_head]};
+  assign set_above_base = entry_above_base[table_head];
+  assign set_left_base  = entry_left_base[table_head];
+  assign set_tmpl_base  = {table_head, 4'd0};
+
+  // Above line buffer
+  assign above_written = above_pending & ~nbr_above_read;
+  assign above_load    = (above_entries != 2'd0) & (~above_pending | above_written);
+  assign pop_above     = above_load & (above_word == above_beat_last_word[above_read_index]);
+
+  always_ff @(posedge unit_clk) begin
+    if (core_reset) begin
+      above_write_index <= 1'b0;
+      above_read_index  <= 1'b0;
+      above_entries     <= 2'd0;
+      above_word        <= 2'd0;
+      above_pending     <= 1'b0;
+    end else begin
+      above_entries <= above_entries_next;
+      if (push_above) begin
+        above_beat[above_write_index]           <= nbr_data;
+        above_beat_addr[above_write_index]      <= above_pointer;
+        above_beat_last_word[above_write_index] <= beat_words[1:0] - 2'd1;
+        above_beat_set[above_write_index]       <= current_set;
+        above_beat_part[above_write_index]      <= part;
+        above_beat_marks[above_write_index]     <= line_last_beat & above_part_end;
+        above_write_index                       <= ~above_write_index;
+      end
+      if (above_load) begin
+        above_pending    <= 1'b1;
+        above_write_addr <= above_beat_addr[above_read_index] + {6'd0, above_word};
+        above_write_data <= above_beat[above_read_index][40*above_word +: 40];
+        above_write_mark <= above_beat_marks[above_read_index] & pop_above;
+        above_write_set  <= above_beat_set[above_read_index];
+        above_write_part <= above_beat_part[above_read_index];
+        above_word       <= pop_above ? 2'd0 : above_word + 2'd1;
+        if (pop_above)
+          above_read_index <= ~above_read_index;
+      end else if (above_written) begin
+        above_pending <= 1'b0;
+      end
+    end
+  end
+
+  assign above_entries_next = above_entries + {1'b0, push_above} - {1'b0, pop_above};
+
+  // Left line buffer
+  assign left_written = left_pending & ~nbr_left_read;
+  assign left_load    = (left_entries != 2'd0) & (~left_pending | left_written);
+  assign pop_left     = left_load & (left_word == left_beat_last_word[left_read_index]);
+
+  always_ff @(posedge unit_clk) begin
+    if (core_reset) begin
+      left_write_index <= 1'b0;
+      left_read_index  <= 1'b0;
+      left_entries     <= 2'd0;
+      left_word        <= 2'd0;
+      left_pending     <= 1'b0;
+    end else begin
+      left_entries <= left_entries_next;
+      if (push_left) begin
+        left_beat[left_write_index]           <= nbr_data;
+        left_beat_addr[left_write_index]      <= left_pointer;
+        left_beat_last_word[left_write_index] <= beat_words[1:0] - 2'd1;
+        left_beat_set[left_write_index]       <= current_set;
+        left_beat_part[left_write_index]      <= part;
+        left_beat_marks[left_write_index]     <= line_last_beat & left_part_end;
+        left_write_index                      <= ~left_write_index;
+      end
+      if (left_load) begin
+        left_pending    <= 1'b1;
+        left_write_addr <= left_beat_addr[left_read_index] + {6'd0, left_word};
+        left_write_data <= left_beat[left_read_index][40*left_word +: 40];
+        left_write_mark <= left_beat_marks[left_read_index] & pop_left;
+        left_write_set  <= left_beat_set[left_read_index];
+        left_write_part <= left_beat_part[left_read_index];
+        left_word       <= pop_left ? 2'd0 : left_word + 2'd1;
+        if (pop_left)
+          left_read_index <= ~left_read_index;
+      end else if (left_written) begin
+        left_pending <= 1'b0;
+      end
+    end
+  end
+
+  assign left_entries_next = left_entries + {1'b0, push_left} - {1'b0, pop_left};
+
+  // Template block buffer
+  assign block_written = block_pending & ~recon_tmpl_read;
+  assign block_load    = (block_entries != 2'd0) & (~block_pending | block_written);
+  assign pop_block     = block_load;
+
+  always_ff @(posedge unit_clk) begin
+    if (core_reset) begin
+      block_write_index <= 1'b0;
+      block_read_index  <= 1'b0;
+      block_entries     <= 2'd0;
+      block_pending     <= 1'b0;
+    end else begin
+      block_entries <= block_entries_next;
+      if (push_block) begin
+        block_beat[block_write_index]       <= nbr_data;
+        block_beat_addr[block_write_index]  <= {current_set, block_index};
+        block_beat_marks[block_write_index] <= blocks_last;
+        block_write_index                   <= ~block_write_index;
+      end
+      if (block_load) begin
+        block_pending    <= 1'b1;
+        block_write_addr <= block_beat_addr[block_read_index];
+        block_write_data <= block_beat[block_read_index];
+        block_write_mark <= block_beat_marks[block_read_index];
+        block_write_set  <= block_beat_addr[block_read_index][5:4];
+        block_read_index <= ~block_read_index;
+      end else if (block_written) begin
+        block_pending <= 1'b0;
+      end
+    end
+  end
+
+  assign block_entries_next = block_entries + {1'b0, push_block} - {1'b0, pop_block};
+
+  // Register the ready for the buffer that the next beat goes to
+  // A template header is taken at once, but its first line waits until the
+  // largest set would fit, or until the set's own size fits.
+  always_comb begin
+    ready_next = 1'b1;
+    if (core_reset) begin
+      ready_next = 1'b0;
+    end else if (expect_header_next) begin
+      ready_next = 1'b1;
+    end else if (beat_taken & expect_header & (part == 2'd0)) begin
+      ready_next = largest_fits & (above_entries_next != 2'd2);
+    end else if (alloc_pending & ~set_fits) begin
+      ready_next = 1'b0;
+    end else if (part_next == 2'd0 && line_next == 2'd2) begin
+      ready_next = block_entries_next != 2'd2;
+    end else if (line_next[0]) begin
+      ready_next = left_entries_next != 2'd2;
+    end else begin
+      ready_next = above_entries_next != 2'd2;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (core_reset)
+      nbr_ready <= 1'b0;
+    else
+      nbr_ready <= ready_next;
+  end
+
+  assign unit_active = core_reset
+                     | nbr_valid
+                     | alloc_pending
+                     | set_release
+                     | (above_entries != 2'd0)
+                     | (left_entries != 2'd0)
+                     | (block_entries != 2'd0)
+                     | above_pending
+                     | left_pending
+                     | block_pending
+                     | (nbr_ready ^ ready_next);
+
+  ciip_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (unit_active),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  // Neighbor stores and reconstructed template store
+  ciip_sram_256x64 #(.WIDTH(40)) u_above_store (
+    .clk        (clk),
+    .read       (nbr_above_read),
+    .write      (above_pending),
+    .addr       (nbr_above_read ? nbr_above_addr : above_write_addr),
+    .write_data (above_write_data),
+    .read_data  (nbr_above_data)
+  );
+
+  ciip_sram_256x64 #(.WIDTH(40)) u_left_store (
+    .clk        (clk),
+    .read       (nbr_left_read),
+    .write      (left_pending),
+    .addr       (nbr_left_read ? nbr_left_addr : left_write_addr),
+    .write_data (left_write_data),
+    .read_data  (nbr_left_data)
+  );
+
+  ciip_sram_64x256 #(.WIDTH(160)) u_recon_tmpl_store (
+    .clk        (clk),
+    .read       (recon_tmpl_read),
+    .write      (block_pending),
+    .addr       (recon_tmpl_read ? recon_tmpl_addr : block_write_addr),
+    .write_data (block_write_data),
+    .read_data  (recon_tmpl_data)
+  );
+
+endmodule
