@@ -529,14 +529,26 @@ static int inter_cost(const ciip_cu *c, int *satd)
     return cost;
 }
 
-/* Change inter template samples at random, keeping changes that do not move away from target */
+static void copy_recon_to_inter(ciip_cu *c)
+{
+    memcpy(c->inter_template, c->recon_template, sizeof(c->inter_template));
+}
+
+/*
+ * Climb from a zero inter cost to the target by random sample changes that do
+ * not move away from it. A single sample change can fail to lower a SATD, so
+ * the climb starts over from zero when it stalls.
+ */
 static void tune_inter_cost(ciip_cu *c, generator *g, int target)
 {
     int count = ciip_template_block_count(c->width, c->height);
     int satd[CIIP_MAX_BLOCKS];
-    int cost = inter_cost(c, satd);
+    int cost;
     long iteration;
+    long stall = 0;
 
+    copy_recon_to_inter(c);
+    cost = inter_cost(c, satd);
     for (iteration = 0; iteration < TUNE_ITERATIONS && cost != target; iteration++) {
         int error = abs(cost - target);
         int limit = error / 4 < 1 ? 1 : (error / 4 > 64 ? 64 : error / 4);
@@ -547,11 +559,20 @@ static void tune_inter_cost(ciip_cu *c, generator *g, int target)
         int updated;
         int new_cost;
 
+        if (stall > 100000) {
+            copy_recon_to_inter(c);
+            cost = inter_cost(c, satd);
+            stall = 0;
+            continue;
+        }
+        stall++;
         if (old + delta < 0 || old + delta > CIIP_SAMPLE_MAX)
             continue;
         c->inter_template[b][s] = old + delta;
         updated = ciip_satd(c->inter_template[b], c->recon_template[b]);
         new_cost = cost - satd[b] + updated;
+        if (abs(new_cost - target) < error)
+            stall = 0;
         if (abs(new_cost - target) <= error) {
             satd[b] = updated;
             cost = new_cost;
@@ -854,10 +875,9 @@ static void large_cost_cu(case_file *f, generator *g, int width, int height, int
     emit_cu(f, &cu, note);
 }
 
-/* One-mode CU with 16 * ci = (2k + 1) * S + offset */
-static void threshold_cu(case_file *f, generator *g, int k, int offset)
+/* CU with 16 * ci = (2k + 1) * S + offset, from one mode or from a fused pair */
+static void threshold_cu(case_file *f, generator *g, int k, int offset, int count, const int *modes)
 {
-    static const int mode[1] = { CIIP_MODE_DC };
     int satd[CIIP_MAX_BLOCKS];
     int numerator = 2 * k + 1;
     int denominator = 15 - 2 * k;
@@ -869,12 +889,13 @@ static void threshold_cu(case_file *f, generator *g, int k, int offset)
     start_cu(&cu, 8, 8);
     paint_picture(&scene, g, TEXTURE_IMAGE);
     cut_cu(&cu, &scene, g, 0, 24);
-    set_modes(&cu, 1, mode);
+    set_modes(&cu, count, modes);
 
     /* Nudge the template until the intra cost admits an integer inter cost */
     ciip_decide(&cu, &result.decision);
-    intra = result.decision.c1;
-    for (iteration = 0; (numerator * intra + offset) % denominator != 0; iteration++) {
+    intra = result.decision.cost_intra;
+    for (iteration = 0; (numerator * intra + offset) % denominator != 0 ||
+                        result.decision.fused != (count > 1); iteration++) {
         int b = random_range(g, 0, 1);
         int s = random_range(g, 0, CIIP_BLOCK_SAMPLES - 1);
 
@@ -882,7 +903,7 @@ static void threshold_cu(case_file *f, generator *g, int k, int offset)
             fail("no intra cost found for a blend threshold");
         cu.recon_template[b][s] = clip_sample(cu.recon_template[b][s] + (s & 1 ? 1 : -1));
         ciip_decide(&cu, &result.decision);
-        intra = result.decision.c1;
+        intra = result.decision.cost_intra;
     }
 
     target = (numerator * intra + offset) / denominator;
@@ -890,9 +911,11 @@ static void threshold_cu(case_file *f, generator *g, int k, int offset)
     ciip_decide(&cu, &result.decision);
     if (16 * inter_cost(&cu, satd) - numerator * (intra + result.decision.cost_inter) != offset)
         fail("blend threshold missed");
-    snprintf(note, sizeof(note), "16 * ci - %d * S = %d", numerator, offset);
-    printf("weights: threshold k %d, c1 %d, ci %d, 16 * ci - %d * S = %+d, w %d\n", k, intra,
-           result.decision.cost_inter, numerator, offset, result.decision.weight);
+    snprintf(note, sizeof(note), "16 * ci - %d * S = %d%s", numerator, offset,
+             count > 1 ? " with a fused intra cost" : "");
+    printf("weights: threshold k %d, %s, cost_intra %d, ci %d, 16 * ci - %d * S = %+d, w %d\n", k,
+           count > 1 ? "fused" : "one mode", intra, result.decision.cost_inter, numerator, offset,
+           result.decision.weight);
     emit_cu(f, &cu, note);
 }
 
@@ -938,6 +961,8 @@ static void pair_cu(case_file *f, generator *g, int offset)
 
 static void make_weights(const char *directory)
 {
+    static const int dc[1] = { CIIP_MODE_DC };
+    static const int pair[2] = { 50, 18 };
     case_file f;
     generator g = { 0x3003 };
     int k;
@@ -954,7 +979,12 @@ static void make_weights(const char *directory)
     /* Each blend threshold, one below, on and one above */
     for (k = 1; k <= 6; k++)
         for (offset = -1; offset <= 1; offset++)
-            threshold_cu(&f, &g, k, offset);
+            threshold_cu(&f, &g, k, offset, 1, dc);
+
+    /* Fused intra costs one below and on each threshold */
+    for (k = 1; k <= 6; k++)
+        for (offset = -1; offset <= 0; offset++)
+            threshold_cu(&f, &g, k, offset, 2, pair);
     zero_cost_cu(&f, &g, 8, 8);
     zero_cost_cu(&f, &g, 16, 8);
 
