@@ -29,7 +29,7 @@ check-cases: $(MODEL_BUILD)/ciipgen
 	rm -rf $(MODEL_BUILD)/cases
 	mkdir -p $(MODEL_BUILD)/cases
 	$(MODEL_BUILD)/ciipgen $(MODEL_BUILD)/cases
-	status=0; \
+	@status=0; \
 	for file in $(MODEL_BUILD)/cases/*; do \
 	  name=$$(basename $$file); \
 	  if cmp -s $$file tests/cases/$$name; then \
