@@ -230,7 +230,8 @@ Inter stream
 ~~~~~~~~~~~~
 
 For each command, in command order, the inter stream carries the
-inter-predicted template blocks in template order (``W/8 + H/8`` beats), then
+inter-predicted template blocks in template order (``W/8 + H/8`` beats, each
+with ``B[r][c]`` at position ``8r + c``), then
 the inter prediction in 4x4 tiles: the luma tiles in raster order of tiles,
 then the Cb tiles, then the Cr tiles. Sample ``i`` of a tile is at row
 ``i / 4`` and column ``i % 4`` of the tile. An 8x8 CU has 2 + 4 + 1 + 1 = 8

@@ -19,7 +19,7 @@ Notation
 
 Samples are 10-bit unsigned integers. ``Clip1(v)`` limits ``v`` to 0..1023.
 ``>>`` is an arithmetic shift, so it rounds towards minus infinity on negative
-values. ``/`` is integer division of non-negative values.
+values, and ``&`` acts on the two's-complement value. ``/`` is integer division of non-negative values.
 
 A CU is ``W`` by ``H`` luma samples with ``W`` and ``H`` in {8, 16, 32, 64},
 and the format is 4:2:0, so each chroma block is ``Wc = W/2`` by
@@ -83,7 +83,9 @@ Modes 2 to 66 follow the intra sample prediction process of ITU-T H.266
 (Versatile Video Coding), section "Specification of the INTRA_ANGULAR2..
 INTRA_ANGULAR66 intra prediction modes", with reference line index 0 and with
 these restrictions: no wide-angle mapping, no reference smoothing, no PDPC,
-and the 4-tap cubic filter ``fC`` for every block size and mode.
+the 4-tap cubic filter ``fC`` for every block size and mode, and a projected
+side index clamped to the side line's last index ``E`` rather than to the
+block's side.
 
 The angle ``a`` of each mode is:
 

@@ -1,0 +1,149 @@
+Tuskegee-CIIP design review
+===========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second time later from the same two
+documents. Each finding below was worked through as a concrete case. The
+table gives the case, its severity, the fix that the specification and RTL
+carry, and the bench run or sign-off check that covers it. Bench runs are
+named by their ``+test`` value and are described in the testbench's own
+README.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Scan flops have no reset pin, so the stream handshakes stay open for
+       up to three edges after ``rst_n`` falls, and beats of an abandoned CU
+       could leave on ``pred_data``.
+     - High
+     - The ready and valid outputs are registered and cleared by the
+       synchronized reset within three edges. Beats taken in that window are
+       dropped with the work in flight, and no further beat of an abandoned
+       CU leaves. The first plan's AND with the ``rst_n`` pin was replaced by
+       second-review case S3.
+     - ``core_reset``
+   * - R2
+     - With ``hresetn`` synchronized, AHB transfers in the first two cycles
+       after its release are lost with OKAY.
+     - High
+     - ``hresetn`` is the register block's synchronous reset with no
+       synchronizer.
+     - ``fabric_reset``
+   * - R3
+     - A unit whose clock gate is closed (``pred_ready`` low) gets no edge
+       during a short ``rst_n`` pulse and keeps a stale beat.
+     - High
+     - The synchronized reset is ORed into every clock gate's enable.
+     - ``core_reset`` with ``pred_ready`` held low, gate-level runs from
+       random starts, the four-state run after reset
+   * - R4
+     - After ``rst_n`` alone the core's configuration returns to defaults
+       while the registers keep the written value.
+     - Medium
+     - The core reports that it needs its configuration, the register block
+       sends the whole register, and ``cmd_ready`` stays 0 until it lands.
+     - ``core_reset`` (written configuration, reset, next CU checked)
+   * - R5
+     - A ``CU_DONE`` read sent to the core hangs AHB when the core enters
+       reset.
+     - Medium
+     - A pending core request ends with ERROR when the core reports reset.
+     - ``core_reset`` (reset during a ``CU_DONE`` read)
+   * - R6
+     - A one-mode command fuses with an empty second entry.
+     - Medium
+     - The second entry has a valid bit, set only by a second mode.
+     - ``weights`` and ``random_a``
+   * - R7
+     - The tap window cannot feed planar, DC or long negative projections,
+       and template planar and DC were undefined.
+     - High
+     - Projected lines are built per mode one mode ahead, planar corners
+       come from broadcast registers, DC is summed while references load,
+       and the specification defines planar and DC on the template.
+     - ``intra``
+   * - R8
+     - The 8x8 reconstruction loop could not close in 72 cycles through the
+       single-port reorder memories.
+     - High
+     - 8-wide CUs reorder in a two-tile register buffer, and a CU starts on
+       the template part of its neighbor set.
+     - ``workload`` (figures ``block_period_cycles`` and ``latency_cycles``)
+   * - R9
+     - The blend weight needed a second division and was late.
+     - Low
+     - ``w`` comes from six parallel compares in one cycle.
+     - ``weights`` (each threshold, one below and one above)
+   * - R10
+     - Scan-shift hold is never repaired when the flow fixes ``scan_en``.
+     - Medium
+     - The flow's constraints leave ``scan_en`` free, and only the sign-off
+       modes set it. Chains are ordered by clock gate.
+     - Sign-off hold in ``shift`` at the fast corner, scan shift simulation
+   * - R11
+     - The 60 ps skew cap still lets port registers sit 75 ps from the mean
+       arrival, against sign-off's 5% of the period.
+     - Medium
+     - Port registers sit on balanced branches within 25 ps of the mean.
+     - Sign-off clocks check and the project's clock script
+   * - R12
+     - The plan implied that ``fakeram7_64x256`` has no views.
+     - Low
+     - The kit's LEF and Liberty are used, and the project writes only the
+       simulation model.
+     - Sign-off macros check
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A ``rst_n`` pulse of 2 ns falls between two ``hclk`` edges. The core
+       resets and waits for its configuration, but the register block never
+       sees the reset and sends nothing, so ``cmd_ready`` stays 0 for good.
+     - High
+     - Core reset sets a configuration-needed level that holds until the
+       configuration lands. The register block synchronizes the level, ends
+       any pending core request with ERROR, and sends the configuration while
+       it is set.
+     - ``core_reset`` (three-cycle pulse)
+   * - S2
+     - Without wide-angle mapping, an 8x64 CU in mode 66 reads the above line
+       up to index 72, but the line lengths were never given.
+     - Medium
+     - Each luma line carries ``W + H`` samples after its corner, each
+       template line ``W + H + 4``, and a read past the end returns the last
+       sample.
+     - ``intra`` (mode 66 on 8x64, mode 2 on 64x8)
+   * - S3
+     - ANDing the ready outputs with the asynchronous ``rst_n`` pin lets them
+       fall inside the partner's setup window.
+     - Medium
+     - The outputs are registered and cleared by the synchronized reset, so
+       they fall at a clock edge.
+     - ``core_reset``
+   * - S4
+     - After a core-only reset the streams can resume in the middle of a
+       command or packet.
+     - Medium
+     - Partners restart at unit boundaries. The first command beat carries a
+       marker bit, and a stray second beat is dropped.
+     - ``core_reset`` (stray second beat, restart)
