@@ -1,0 +1,17 @@
+# Synthesis and layout tools
+
+SYNTHESIS_TOOL = gatesyn
+LAYOUT_TOOL = /usr/local/bin/laypnr
+LAYOUT_THREADS = 8
+
+# Synthesis: $(call synthesize,NETLIST,SDC,RTL FILES)
+synthesize = $(SYNTHESIS_TOOL) tools/synth.tcl netlist $(1) sdc $(2) rtl "$(3)"
+
+# Flow steps on the router: $(call layout,TARGETS)
+layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
+  OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(LAYOUT_THREADS) $(1)
+
+# DEF of a database: $(call write_def,ODB,DEF)
+write_def = ODB_FILE=$(1) DEF_FILE=$(2) $(LAYOUT_TOOL) -exit -no_init -threads $(LAYOUT_THREADS) \
+  $(FLOW_HOME)/scripts/write_def.tcl
