@@ -1,1 +1,66 @@
-# flow rules
+# Layout stages
+
+FLOW_BUILD = $(BUILD)/flow
+FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/ciip/base
+FLOW_LOGS = $(FLOW_BUILD)/logs/asap7/ciip/base
+FLOW_HASHES = $(FLOW_BUILD)/hashes
+SYNTH_NETLIST = $(FLOW_BUILD)/synth/ciip_top.v
+RTL_FILES = $(sort $(wildcard rtl/*.sv))
+FLOW_CONSTRAINTS = constraints/ciip_flow.sdc constraints/ciip_func.sdc
+FLOW_SETTINGS = flow/config.mk $(sort $(wildcard flow/*.tcl)) $(FLOW_CONSTRAINTS)
+
+.PHONY: synth floorplan place check-floorplan early FORCE
+
+# Write the content hash of a stage's inputs, touching it only when the content changes,
+# so each stage is redone when what it reads changes and not when a date does
+define content-hash
+	@mkdir -p $(FLOW_HASHES)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+$(FLOW_HASHES)/synth: FORCE
+	$(call content-hash,$(RTL_FILES) tools/synth.tcl $(FLOW_CONSTRAINTS))
+
+$(FLOW_HASHES)/floorplan: FORCE
+	$(call content-hash,$(SYNTH_NETLIST) $(FLOW_SETTINGS))
+
+$(FLOW_HASHES)/place: FORCE
+	$(call content-hash,$(FLOW_RESULTS)/2_floorplan.def $(FLOW_SETTINGS))
+
+# Synthesis, then the netlist as the flow's first database
+synth: $(FLOW_RESULTS)/1_synth.odb
+
+$(SYNTH_NETLIST): $(FLOW_HASHES)/synth
+	@mkdir -p $(@D)
+	$(call synthesize,$@,constraints/ciip_flow.sdc,$(RTL_FILES)) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
+	@grep -E "FLOW-040|^cells|^registers|^area|worst slack" $(@D)/synth.log
+
+$(FLOW_RESULTS)/1_synth.odb: $(SYNTH_NETLIST)
+	@mkdir -p $(@D)
+	cp $(SYNTH_NETLIST) $(@D)/1_2_yosys.v
+	cp constraints/ciip_flow.sdc $(@D)/1_2_yosys.sdc
+	$(call layout,do-1_synth)
+
+# Outline, keep-out, scan flops, macros, taps, power grid and ports
+floorplan: $(FLOW_RESULTS)/2_floorplan.def
+
+$(FLOW_RESULTS)/2_floorplan.def: $(FLOW_HASHES)/floorplan | synth
+	$(call layout,do-floorplan)
+	$(call write_def,$(FLOW_RESULTS)/2_floorplan.odb,$@)
+
+# Global and detailed placement, timing-driven at the slow corner
+place: $(FLOW_RESULTS)/3_place.def
+
+$(FLOW_RESULTS)/3_place.def: $(FLOW_HASHES)/place | floorplan
+	$(call layout,do-place)
+	$(call write_def,$(FLOW_RESULTS)/3_place.odb,$@)
+
+# Hold the placed design to the floorplan and scan targets
+check-floorplan: place
+	CHECK_DEF=$(FLOW_RESULTS)/3_place.def CHECK_NETLIST=$(SYNTH_NETLIST) \
+	  openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+
+# Constraints and taps of the placed design, ahead of routing
+early: place
+	signoff run signoff/ciip.toml --early $(FLOW_RESULTS)/3_place.def --out $(FLOW_BUILD)/early

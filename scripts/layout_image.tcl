@@ -1,0 +1,44 @@
+# Layout picture
+#
+# LAYOUT_DEF=... LAYOUT_IMAGE=... QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# Read the technology, the cells and the macros, then the layout
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+foreach macro {fakeram_256x128 fakeram7_64x256 fakeram_256x64} {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $::env(LAYOUT_DEF)
+
+# Draw the picture in the viewer, which sets its display only while it is open
+proc draw_layout {} {
+  # Show cells, macros, pins and blockages over the power grid
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Misc/Instances/Pins" visible true
+  gui::set_display_controls "Misc/Instances/Blockages" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+
+  # Hide the supply nets unless asked for
+  if {![info exists ::env(LAYOUT_SUPPLY)]} {
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+  }
+
+  # Overlay the estimated routing congestion when asked for
+  if {[info exists ::env(LAYOUT_CONGESTION)]} {
+    gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
+    gui::set_heatmap RUDY ShowLegend 1
+  }
+  gui::fit
+  save_image -width 1200 $::env(LAYOUT_IMAGE)
+  puts "image: wrote $::env(LAYOUT_IMAGE)"
+}
+gui::show draw_layout false
