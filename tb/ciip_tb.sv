@@ -665,7 +665,7 @@ module ciip_tb;
     core_reset(20, 5, 1'b0, 2 * cu_count, nbr_offset[cu_count], inter_offset[cu_count],
                "inter tiles of CU 4 part-way");
     wait_config("core reset");
-    check_cu_done("CU_DONE after the third reset");
+    check_cu_done_range("CU_DONE after the third reset");
     wait_pred(pred_offset[cu_count]);
     wait_cycles(20);
     check_cu_done("CU_DONE after the short case");
@@ -773,7 +773,7 @@ module ciip_tb;
       fail("register accesses during the core reset had not finished before it ended");
     wait_config("core reset with a CONFIG write");
     core_config = config_of(other_cu);
-    check_cu_done("CU_DONE after the core reset");
+    check_cu_done_range("CU_DONE after the core reset");
     wait_pred(pred_offset[other_cu + 1]);
     wait_cycles(20);
     check_cu_done("CU_DONE after the last CU");
