@@ -1,0 +1,164 @@
+// Interpolation lane array
+module ciip_lanes #(
+  parameter int LANES = 16
+) (
+  input  logic         clk,
+  input  logic         core_reset,
+  input  logic         scan_en,
+
+  input  logic         block_valid,
+  input  logic         block_half,
+  input  logic [1:0]   kind,
+  input  logic         shape,
+  input  logic         swap,
+  input  logic [23:0]  offsets,
+  input  logic [39:0]  fractions,
+  input  logic         template_left,
+  input  logic [6:0]   origin_x,
+  input  logic [6:0]   origin_y,
+  input  logic [2:0]   log_width,
+  input  logic [2:0]   log_height,
+  input  logic [3:0]   shift,
+  input  logic [9:0]   top_right,
+  input  logic [9:0]   bottom_left,
+  input  logic [9:0]   dc_value,
+  input  logic [19:0]  corner,
+
+  input  logic [119:0] window,
+  input  logic [159:0] even_word,
+  input  logic [159:0] odd_word,
+
+  output logic         result_valid,
+  output logic [159:0] result
+);
+
+  localparam int GROUPS = LANES / 4;
+
+  logic        unit_clk;
+  logic        unit_active;
+  logic        tap_valid;
+  logic        product_valid;
+  logic        sum_valid;
+  logic        output_valid;
+  logic [3:0]  half_pipe;
+
+  // Mode parameters, one register set per group of four lanes
+  logic [1:0]  group_kind [GROUPS];
+  logic        group_shape [GROUPS];
+  logic        group_swap [GROUPS];
+  logic        group_half [GROUPS];
+  logic [23:0] group_offsets [GROUPS];
+  logic [39:0] group_fractions [GROUPS];
+  logic        group_template_left [GROUPS];
+  logic [6:0]  group_origin_x [GROUPS];
+  logic [6:0]  group_origin_y [GROUPS];
+  logic [2:0]  group_log_width [GROUPS];
+  logic [2:0]  group_log_height [GROUPS];
+  logic [3:0]  group_shift [GROUPS];
+  logic [9:0]  group_top_right [GROUPS];
+  logic [9:0]  group_bottom_left [GROUPS];
+  logic [9:0]  group_dc_value [GROUPS];
+  logic [19:0] group_corner [GROUPS];
+
+  logic [10*LANES-1:0] lane_sample;
+
+  assign unit_active = core_reset | block_valid | tap_valid | product_valid | sum_valid | output_valid;
+
+  ciip_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (unit_active),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  // Track the stages
+  always_ff @(posedge unit_clk) begin
+    if (core_reset) begin
+      tap_valid     <= 1'b0;
+      product_valid <= 1'b0;
+      sum_valid     <= 1'b0;
+      output_valid  <= 1'b0;
+    end else begin
+      tap_valid     <= block_valid;
+      product_valid <= tap_valid;
+      sum_valid     <= product_valid;
+      output_valid  <= sum_valid;
+    end
+    half_pipe <= {half_pipe[2:0], block_half};
+  end
+
+  // Replicate the mode parameters near each group
+  always_ff @(posedge unit_clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      if (block_valid) begin
+        group_kind[g]          <= kind;
+        group_shape[g]         <= shape;
+        group_swap[g]          <= swap;
+        group_half[g]          <= block_half;
+        group_offsets[g]       <= offsets;
+        group_fractions[g]     <= fractions;
+        group_template_left[g] <= template_left;
+        group_origin_x[g]      <= origin_x;
+        group_origin_y[g]      <= origin_y;
+        group_log_width[g]     <= log_width;
+        group_log_height[g]    <= log_height;
+        group_shift[g]         <= shift;
+        group_top_right[g]     <= top_right;
+        group_bottom_left[g]   <= bottom_left;
+        group_dc_value[g]      <= dc_value;
+        group_corner[g]        <= corner;
+      end
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    ciip_lane #(
+      .INDEX (l),
+      .LANES (LANES)
+    ) u_lane (
+      .clk           (unit_clk),
+      .tap_valid     (tap_valid),
+      .product_valid (product_valid),
+      .sum_valid     (sum_valid),
+      .kind          (group_kind[l/4]),
+      .shape         (group_shape[l/4]),
+      .swap          (group_swap[l/4]),
+      .half          (group_half[l/4]),
+      .offsets       (group_offsets[l/4]),
+      .fractions     (group_fractions[l/4]),
+      .template_left (group_template_left[l/4]),
+      .origin_x      (group_origin_x[l/4]),
+      .origin_y      (group_origin_y[l/4]),
+      .log_width     (group_log_width[l/4]),
+      .log_height    (group_log_height[l/4]),
+      .quarter_x     (group_origin_x[l/4][3:2]),
+      .quarter_y     (group_origin_y[l/4][3:2]),
+      .shift         (group_shift[l/4]),
+      .top_right     (group_top_right[l/4]),
+      .bottom_left   (group_bottom_left[l/4]),
+      .dc_value      (group_dc_value[l/4]),
+      .corner        (group_corner[l/4]),
+      .window        (window),
+      .even_word     (even_word),
+      .odd_word      (odd_word),
+      .sample        (lane_sample[10*l +: 10])
+    );
+  end
+
+  // Assemble a block from two halves when the array is narrower than a block
+  if (LANES == 16) begin : g_full
+    assign result_valid = output_valid;
+    assign result       = lane_sample;
+  end else begin : g_halves
+    logic [10*LANES-1:0] first_half;
+
+    always_ff @(posedge unit_clk) begin
+      if (output_valid && !half_pipe[3])
+        first_half <= lane_sample;
+    end
+
+    assign result_valid = output_valid & half_pipe[3];
+    assign result       = {lane_sample, first_half};
+  end
+
+endmodule
