@@ -89,7 +89,7 @@ module ciip_engine #(
   logic [2:0]   cu_w_force;
   logic         cu_start;
   logic         job_start;
-  logic [5:0]   job_angle;
+  logic [6:0]   job_angle;
   logic         job_vertical;
   logic         job_copy;
   logic [6:0]   job_side_size;
@@ -107,7 +107,7 @@ module ciip_engine #(
   logic         issue_half;
   logic [6:0]   issue_i0;
   logic [6:0]   issue_j0;
-  logic [5:0]   issue_angle;
+  logic [6:0]   issue_angle;
   logic         issue_main_left;
   logic         issue_copy;
   logic [6:0]   issue_x0;

@@ -11,7 +11,7 @@ module ciip_geometry (
   input  logic        issue_half,
   input  logic [6:0]  issue_i0,
   input  logic [6:0]  issue_j0,
-  input  logic [5:0]  issue_angle,
+  input  logic [6:0]  issue_angle,
   input  logic        issue_main_left,
   input  logic        issue_copy,
   input  logic [6:0]  issue_x0,
@@ -87,7 +87,7 @@ module ciip_geometry (
 
   // Anchor the window at the lowest reference index of the pass
   assign last_step = issue_shape ? 3'd3 : (issue_swap ? 3'd7 : 3'd1);
-  assign base      = issue_angle[5] ? integer_part[last_step] : integer_part[0];
+  assign base      = issue_angle[6] ? integer_part[last_step] : integer_part[0];
   assign start     = $signed({2'b00, issue_i0}) + base - 9'sd1;
 
   always_comb begin

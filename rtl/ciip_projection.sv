@@ -5,7 +5,7 @@ module ciip_projection (
   input  logic          scan_en,
 
   input  logic          job_start,
-  input  logic [5:0]    job_angle,
+  input  logic [6:0]    job_angle,
   input  logic          job_vertical,
   input  logic          job_copy,
   input  logic [6:0]    job_side_size,
@@ -48,7 +48,7 @@ module ciip_projection (
   logic [15:0] slot_valid_q;
   logic [15:0] slot_corner_q;
 
-  logic [5:0]  magnitude;
+  logic [6:0]  magnitude;
   logic [14:0] inverse_next;
   logic signed [13:0] reach;
   logic [159:0] side_word;
@@ -67,25 +67,25 @@ module ciip_projection (
   );
 
   // Inverse angle by magnitude
-  assign magnitude = job_angle[5] ? 6'(-job_angle) : job_angle;
+  assign magnitude = job_angle[6] ? 7'(-job_angle) : job_angle;
 
   always_comb begin
     case (magnitude)
-      6'd1:    inverse_next = 15'd16384;
-      6'd2:    inverse_next = 15'd8192;
-      6'd3:    inverse_next = 15'd5461;
-      6'd4:    inverse_next = 15'd4096;
-      6'd6:    inverse_next = 15'd2731;
-      6'd8:    inverse_next = 15'd2048;
-      6'd10:   inverse_next = 15'd1638;
-      6'd12:   inverse_next = 15'd1365;
-      6'd14:   inverse_next = 15'd1170;
-      6'd16:   inverse_next = 15'd1024;
-      6'd18:   inverse_next = 15'd910;
-      6'd20:   inverse_next = 15'd819;
-      6'd23:   inverse_next = 15'd712;
-      6'd26:   inverse_next = 15'd630;
-      6'd29:   inverse_next = 15'd565;
+      7'd1:    inverse_next = 15'd16384;
+      7'd2:    inverse_next = 15'd8192;
+      7'd3:    inverse_next = 15'd5461;
+      7'd4:    inverse_next = 15'd4096;
+      7'd6:    inverse_next = 15'd2731;
+      7'd8:    inverse_next = 15'd2048;
+      7'd10:   inverse_next = 15'd1638;
+      7'd12:   inverse_next = 15'd1365;
+      7'd14:   inverse_next = 15'd1170;
+      7'd16:   inverse_next = 15'd1024;
+      7'd18:   inverse_next = 15'd910;
+      7'd20:   inverse_next = 15'd819;
+      7'd23:   inverse_next = 15'd712;
+      7'd26:   inverse_next = 15'd630;
+      7'd29:   inverse_next = 15'd565;
       default: inverse_next = 15'd512;
     endcase
   end
@@ -107,7 +107,7 @@ module ciip_projection (
       copy               <= job_copy;
       inverse            <= inverse_next;
       last_index         <= job_last_index;
-      if (job_angle[5]) begin
+      if (job_angle[6]) begin
         needed    <= 7'(-(reach >>> 5));
         last_word <= 3'(7'(-(reach >>> 5)) >> 4);
       end else begin

@@ -51,7 +51,7 @@ module ciip_scheduler #(
   output logic         cu_start,
 
   output logic         job_start,
-  output logic [5:0]   job_angle,
+  output logic [6:0]   job_angle,
   output logic         job_vertical,
   output logic         job_copy,
   output logic [6:0]   job_side_size,
@@ -82,7 +82,7 @@ module ciip_scheduler #(
   output logic         issue_half,
   output logic [6:0]   issue_i0,
   output logic [6:0]   issue_j0,
-  output logic [5:0]   issue_angle,
+  output logic [6:0]   issue_angle,
   output logic         issue_main_left,
   output logic         issue_copy,
   output logic [6:0]   issue_x0,
@@ -223,7 +223,7 @@ module ciip_scheduler #(
   // block fields
   logic [6:0]  mode;
   logic [1:0]  mode_kind;
-  logic [5:0]  angle;
+  logic [6:0]  angle;
   logic        vertical;
   logic        block_left;
   logic [3:0]  block_j;
@@ -233,7 +233,7 @@ module ciip_scheduler #(
   // tile fields
   logic [6:0]  tile_mode;
   logic [1:0]  tile_kind;
-  logic [5:0]  tile_angle;
+  logic [6:0]  tile_angle;
   logic        tile_vertical;
   logic [2:0]  block_width_code;
   logic [2:0]  block_height_code;
@@ -250,74 +250,74 @@ module ciip_scheduler #(
   logic [1:0]  next_plane;
 
   // Mode angle, 0 for planar and DC
-  function automatic logic [5:0] mode_angle(input logic [6:0] m);
+  function automatic logic [6:0] mode_angle(input logic [6:0] m);
     case (m)
-      7'd2:   mode_angle = 6'd32;
-      7'd3:   mode_angle = 6'd29;
-      7'd4:   mode_angle = 6'd26;
-      7'd5:   mode_angle = 6'd23;
-      7'd6:   mode_angle = 6'd20;
-      7'd7:   mode_angle = 6'd18;
-      7'd8:   mode_angle = 6'd16;
-      7'd9:   mode_angle = 6'd14;
-      7'd10:  mode_angle = 6'd12;
-      7'd11:  mode_angle = 6'd10;
-      7'd12:  mode_angle = 6'd8;
-      7'd13:  mode_angle = 6'd6;
-      7'd14:  mode_angle = 6'd4;
-      7'd15:  mode_angle = 6'd3;
-      7'd16:  mode_angle = 6'd2;
-      7'd17:  mode_angle = 6'd1;
-      7'd18:  mode_angle = 6'd0;
-      7'd19:  mode_angle = -6'sd1;
-      7'd20:  mode_angle = -6'sd2;
-      7'd21:  mode_angle = -6'sd3;
-      7'd22:  mode_angle = -6'sd4;
-      7'd23:  mode_angle = -6'sd6;
-      7'd24:  mode_angle = -6'sd8;
-      7'd25:  mode_angle = -6'sd10;
-      7'd26:  mode_angle = -6'sd12;
-      7'd27:  mode_angle = -6'sd14;
-      7'd28:  mode_angle = -6'sd16;
-      7'd29:  mode_angle = -6'sd18;
-      7'd30:  mode_angle = -6'sd20;
-      7'd31:  mode_angle = -6'sd23;
-      7'd32:  mode_angle = -6'sd26;
-      7'd33:  mode_angle = -6'sd29;
-      7'd34:  mode_angle = -6'sd32;
-      7'd35:  mode_angle = -6'sd29;
-      7'd36:  mode_angle = -6'sd26;
-      7'd37:  mode_angle = -6'sd23;
-      7'd38:  mode_angle = -6'sd20;
-      7'd39:  mode_angle = -6'sd18;
-      7'd40:  mode_angle = -6'sd16;
-      7'd41:  mode_angle = -6'sd14;
-      7'd42:  mode_angle = -6'sd12;
-      7'd43:  mode_angle = -6'sd10;
-      7'd44:  mode_angle = -6'sd8;
-      7'd45:  mode_angle = -6'sd6;
-      7'd46:  mode_angle = -6'sd4;
-      7'd47:  mode_angle = -6'sd3;
-      7'd48:  mode_angle = -6'sd2;
-      7'd49:  mode_angle = -6'sd1;
-      7'd50:  mode_angle = 6'd0;
-      7'd51:  mode_angle = 6'd1;
-      7'd52:  mode_angle = 6'd2;
-      7'd53:  mode_angle = 6'd3;
-      7'd54:  mode_angle = 6'd4;
-      7'd55:  mode_angle = 6'd6;
-      7'd56:  mode_angle = 6'd8;
-      7'd57:  mode_angle = 6'd10;
-      7'd58:  mode_angle = 6'd12;
-      7'd59:  mode_angle = 6'd14;
-      7'd60:  mode_angle = 6'd16;
-      7'd61:  mode_angle = 6'd18;
-      7'd62:  mode_angle = 6'd20;
-      7'd63:  mode_angle = 6'd23;
-      7'd64:  mode_angle = 6'd26;
-      7'd65:  mode_angle = 6'd29;
-      7'd66:  mode_angle = 6'd32;
-      default: mode_angle = 6'd0;
+      7'd2:   mode_angle = 7'd32;
+      7'd3:   mode_angle = 7'd29;
+      7'd4:   mode_angle = 7'd26;
+      7'd5:   mode_angle = 7'd23;
+      7'd6:   mode_angle = 7'd20;
+      7'd7:   mode_angle = 7'd18;
+      7'd8:   mode_angle = 7'd16;
+      7'd9:   mode_angle = 7'd14;
+      7'd10:  mode_angle = 7'd12;
+      7'd11:  mode_angle = 7'd10;
+      7'd12:  mode_angle = 7'd8;
+      7'd13:  mode_angle = 7'd6;
+      7'd14:  mode_angle = 7'd4;
+      7'd15:  mode_angle = 7'd3;
+      7'd16:  mode_angle = 7'd2;
+      7'd17:  mode_angle = 7'd1;
+      7'd18:  mode_angle = 7'd0;
+      7'd19:  mode_angle = -7'sd1;
+      7'd20:  mode_angle = -7'sd2;
+      7'd21:  mode_angle = -7'sd3;
+      7'd22:  mode_angle = -7'sd4;
+      7'd23:  mode_angle = -7'sd6;
+      7'd24:  mode_angle = -7'sd8;
+      7'd25:  mode_angle = -7'sd10;
+      7'd26:  mode_angle = -7'sd12;
+      7'd27:  mode_angle = -7'sd14;
+      7'd28:  mode_angle = -7'sd16;
+      7'd29:  mode_angle = -7'sd18;
+      7'd30:  mode_angle = -7'sd20;
+      7'd31:  mode_angle = -7'sd23;
+      7'd32:  mode_angle = -7'sd26;
+      7'd33:  mode_angle = -7'sd29;
+      7'd34:  mode_angle = -7'sd32;
+      7'd35:  mode_angle = -7'sd29;
+      7'd36:  mode_angle = -7'sd26;
+      7'd37:  mode_angle = -7'sd23;
+      7'd38:  mode_angle = -7'sd20;
+      7'd39:  mode_angle = -7'sd18;
+      7'd40:  mode_angle = -7'sd16;
+      7'd41:  mode_angle = -7'sd14;
+      7'd42:  mode_angle = -7'sd12;
+      7'd43:  mode_angle = -7'sd10;
+      7'd44:  mode_angle = -7'sd8;
+      7'd45:  mode_angle = -7'sd6;
+      7'd46:  mode_angle = -7'sd4;
+      7'd47:  mode_angle = -7'sd3;
+      7'd48:  mode_angle = -7'sd2;
+      7'd49:  mode_angle = -7'sd1;
+      7'd50:  mode_angle = 7'd0;
+      7'd51:  mode_angle = 7'd1;
+      7'd52:  mode_angle = 7'd2;
+      7'd53:  mode_angle = 7'd3;
+      7'd54:  mode_angle = 7'd4;
+      7'd55:  mode_angle = 7'd6;
+      7'd56:  mode_angle = 7'd8;
+      7'd57:  mode_angle = 7'd10;
+      7'd58:  mode_angle = 7'd12;
+      7'd59:  mode_angle = 7'd14;
+      7'd60:  mode_angle = 7'd16;
+      7'd61:  mode_angle = 7'd18;
+      7'd62:  mode_angle = 7'd20;
+      7'd63:  mode_angle = 7'd23;
+      7'd64:  mode_angle = 7'd26;
+      7'd65:  mode_angle = 7'd29;
+      7'd66:  mode_angle = 7'd32;
+      default: mode_angle = 7'd0;
     endcase
   endfunction
 
@@ -722,7 +722,7 @@ module ciip_scheduler #(
         issue_swap      <= 1'b0;
         issue_i0        <= block_position + 7'd1;
         issue_j0        <= 7'd0;
-        issue_angle     <= 6'd0;
+        issue_angle     <= 7'd0;
         issue_main_left <= block_left;
       end else begin
         issue_kind      <= mode_kind;
@@ -742,7 +742,7 @@ module ciip_scheduler #(
       issue_swap          <= ~tile_vertical;
       issue_i0            <= tile_vertical ? {1'b0, tile_x, 2'd0} : {1'b0, tile_y, 2'd0};
       issue_j0            <= tile_vertical ? {1'b0, tile_y, 2'd0} : {1'b0, tile_x, 2'd0};
-      issue_angle         <= (tile_kind == KIND_ANGULAR) ? tile_angle : 6'd0;
+      issue_angle         <= (tile_kind == KIND_ANGULAR) ? tile_angle : 7'd0;
       issue_main_left     <= ~tile_vertical;
       issue_x0            <= {1'b0, tile_x, 2'd0};
       issue_y0            <= {1'b0, tile_y, 2'd0};
