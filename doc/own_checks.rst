@@ -105,9 +105,9 @@ not sinks. For each sink the script takes the latest rising arrival from the
 
 * The insertion delay is the latest arrival over all sinks.
 * The skew is the latest arrival minus the earliest.
-* The port registers are the registers on a path from an input port or to an
-  output port of the ``clk`` domain. Clocks, ``rst_n`` and the scan ports are
-  left out. The spread is the largest distance of a port register's arrival
+* The port registers are the sinks on a path from an input port or to an
+  output port of the ``clk`` domain, SRAM macros included. Clocks, ``rst_n``
+  and the scan ports are left out. The spread is the largest distance of a port register's arrival
   from the mean arrival over the flops, the same mean that the port budgets
   count from.
 
