@@ -1,0 +1,27 @@
+include = "signoff/ciip.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/ciip/base/1_2_yosys.v"
+def = "build/flow/results/asap7/ciip/base/6_final.def"
+gds = "build/flow/results/asap7/ciip/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ciip_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ciip_shift.sdc"]
