@@ -89,10 +89,10 @@ module ciip_engine #(
   logic [2:0]   cu_w_force;
   logic         cu_start;
   logic         job_start;
-  logic [6:0]   job_angle;
+  logic [14:0]  job_inverse;
+  logic [6:0]   job_reach;
   logic         job_vertical;
   logic         job_copy;
-  logic [6:0]   job_side_size;
   logic [7:0]   job_last_index;
   logic         raw_ready;
   logic         scheduler_busy;
@@ -267,13 +267,14 @@ module ciip_engine #(
     .cu_w_force           (cu_w_force),
     .cu_start             (cu_start),
     .job_start            (job_start),
-    .job_angle            (job_angle),
+    .job_inverse          (job_inverse),
+    .job_reach            (job_reach),
     .job_vertical         (job_vertical),
     .job_copy             (job_copy),
-    .job_side_size        (job_side_size),
     .job_last_index       (job_last_index),
     .raw_ready            (raw_ready),
     .builder_available    (builder_available),
+    .builder_idle         (builder_idle),
     .copy_ready           (copy_ready),
     .copy_finishing       (copy_finishing),
     .best_valid           (best_valid),
@@ -360,10 +361,10 @@ module ciip_engine #(
     .core_reset     (core_reset),
     .scan_en        (scan_en),
     .job_start      (job_start),
-    .job_angle      (job_angle),
+    .job_inverse    (job_inverse),
+    .job_reach      (job_reach),
     .job_vertical   (job_vertical),
     .job_copy       (job_copy),
-    .job_side_size  (job_side_size),
     .job_last_index (job_last_index),
     .raw_ready      (raw_ready),
     .raw_above      (raw_above),

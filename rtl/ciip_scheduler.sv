@@ -51,13 +51,14 @@ module ciip_scheduler #(
   output logic         cu_start,
 
   output logic         job_start,
-  output logic [6:0]   job_angle,
+  output logic [14:0]  job_inverse,
+  output logic [6:0]   job_reach,
   output logic         job_vertical,
   output logic         job_copy,
-  output logic [6:0]   job_side_size,
   output logic [7:0]   job_last_index,
   output logic         raw_ready,
   input  logic         builder_available,
+  input  logic         builder_idle,
   input  logic [1:0]   copy_ready,
   input  logic [1:0]   copy_finishing,
 
@@ -219,6 +220,10 @@ module ciip_scheduler #(
   logic        luma_job;
   logic        job_now;
   logic [1:0]  copy_ok;
+  logic [6:0]  job_mode;
+  logic [6:0]  job_mode_angle;
+  logic        job_mode_vertical;
+  logic signed [13:0] job_product;
 
   // block fields
   logic [6:0]  mode;
@@ -321,6 +326,28 @@ module ciip_scheduler #(
     endcase
   endfunction
 
+  // Inverse angle by magnitude
+  function automatic logic [14:0] inverse_angle(input logic [6:0] a);
+    case (a[6] ? 7'(-a) : a)
+      7'd1:    inverse_angle = 15'd16384;
+      7'd2:    inverse_angle = 15'd8192;
+      7'd3:    inverse_angle = 15'd5461;
+      7'd4:    inverse_angle = 15'd4096;
+      7'd6:    inverse_angle = 15'd2731;
+      7'd8:    inverse_angle = 15'd2048;
+      7'd10:   inverse_angle = 15'd1638;
+      7'd12:   inverse_angle = 15'd1365;
+      7'd14:   inverse_angle = 15'd1170;
+      7'd16:   inverse_angle = 15'd1024;
+      7'd18:   inverse_angle = 15'd910;
+      7'd20:   inverse_angle = 15'd819;
+      7'd23:   inverse_angle = 15'd712;
+      7'd26:   inverse_angle = 15'd630;
+      7'd29:   inverse_angle = 15'd565;
+      default: inverse_angle = 15'd512;
+    endcase
+  endfunction
+
   function automatic logic [1:0] mode_kind_of(input logic [6:0] m);
     if (m == 7'd0)
       mode_kind_of = KIND_PLANAR_BLOCK;
@@ -362,7 +389,7 @@ module ciip_scheduler #(
 
   // Load the luma lines once the template lines are no longer read
   assign start_luma_load = cu_active & search_done & ~luma_load_started & set_parts[1] & ~load_busy
-                         & builder_available & ~job_start;
+                         & builder_idle & ~job_start;
 
   // Load the chroma lines after the last luma pass
   assign start_chroma_load = cu_active & (plane != PLANE_LUMA) & ~chroma_load_started & set_parts[2] & ~load_busy;
@@ -447,9 +474,9 @@ module ciip_scheduler #(
   assign do_inter = ~do_block & ~do_tile & inter_ready_now;
 
   // Start projection jobs one mode ahead, then for the two best modes
-  assign search_job = cu_active & (build_index <= {1'b0, mode_count}) & builder_available & ~job_start
+  assign search_job = cu_active & (build_index <= {1'b0, mode_count}) & builder_available
                     & ((build_index < 4'd2) | (mode_index + 4'd1 >= build_index));
-  assign luma_job   = cu_active & search_done & luma_load_started & best_valid & builder_available & ~job_start
+  assign luma_job   = cu_active & search_done & luma_load_started & best_valid & builder_available
                     & (luma_jobs == 2'd0 || (luma_jobs == 2'd1 && decision_valid && fused));
   assign job_now    = search_job | luma_job;
 
@@ -665,23 +692,32 @@ module ciip_scheduler #(
   end
 
   // Start a projection job
+  // The job carries the inverse angle and the number of side samples that a
+  // negative angle reaches, ceil(n2 * |a| / 32), so the builder places its
+  // first word in the cycle of the start.
+  always_comb begin
+    logic [6:0] side;
+    job_mode        = search_job ? modes[7*build_index[2:0] +: 7] : (luma_jobs[0] ? second_mode : best_mode);
+    job_mode_angle  = mode_angle(job_mode);
+    job_mode_vertical = job_mode >= 7'd34;
+    if (search_job)
+      side = job_mode_vertical ? 7'(height) + 7'd2 : 7'(width) + 7'd2;
+    else
+      side = job_mode_vertical ? 7'(height) : 7'(width);
+    job_product = $signed({7'd0, side}) * $signed(job_mode_angle);
+  end
+
   always_ff @(posedge unit_clk) begin
     if (core_reset) begin
       job_start <= 1'b0;
     end else begin
       job_start <= job_now;
-      if (search_job) begin
-        job_angle      <= mode_angle(modes[7*build_index[2:0] +: 7]);
-        job_vertical   <= modes[7*build_index[2:0] +: 7] >= 7'd34;
-        job_copy       <= build_index[0];
-        job_side_size  <= (modes[7*build_index[2:0] +: 7] >= 7'd34) ? 7'(height) + 7'd2 : 7'(width) + 7'd2;
-        job_last_index <= width + height + 8'd4;
-      end else begin
-        job_angle      <= mode_angle(luma_jobs[0] ? second_mode : best_mode);
-        job_vertical   <= (luma_jobs[0] ? second_mode : best_mode) >= 7'd34;
-        job_copy       <= luma_jobs[0];
-        job_side_size  <= ((luma_jobs[0] ? second_mode : best_mode) >= 7'd34) ? 7'(height) : 7'(width);
-        job_last_index <= width + height;
+      if (job_now) begin
+        job_inverse    <= inverse_angle(job_mode_angle);
+        job_reach      <= job_mode_angle[6] ? 7'(-(job_product >>> 5)) : 7'd0;
+        job_vertical   <= job_mode_vertical;
+        job_copy       <= search_job ? build_index[0] : luma_jobs[0];
+        job_last_index <= search_job ? width + height + 8'd4 : width + height;
       end
     end
   end
