@@ -155,10 +155,14 @@ module ciip_engine #(
   logic         block_valid;
   logic         block_half;
   logic [1:0]   block_kind;
-  logic         block_shape;
-  logic         block_swap;
-  logic [23:0]  block_offsets;
-  logic [39:0]  block_fractions;
+  logic [LANES/4-1:0]       group_shape;
+  logic [LANES/4-1:0]       group_swap;
+  logic [LANES/4-1:0]       group_half;
+  logic [LANES/4-1:0][23:0] group_offsets;
+  logic [LANES/4-1:0][39:0] group_fractions;
+  logic [LANES/4-1:0]       group_template_left;
+  logic [LANES/4-1:0][6:0]  group_origin_x;
+  logic [LANES/4-1:0][6:0]  group_origin_y;
   logic         block_template_left;
   logic [6:0]   block_origin_x;
   logic [6:0]   block_origin_y;
@@ -173,8 +177,8 @@ module ciip_engine #(
   logic [18:0]  odd_select;
   logic         window_swap;
   logic [3:0]   window_shift;
-  logic [159:0] even_word;
-  logic [159:0] odd_word;
+  logic [159:0] first_word;
+  logic [159:0] second_word;
   logic [119:0] window;
   logic         lane_valid;
   logic [159:0] lane_result;
@@ -380,7 +384,7 @@ module ciip_engine #(
   );
 
   // Pass geometry
-  ciip_geometry u_geometry (
+  ciip_geometry #(.GROUPS(LANES / 4)) u_geometry (
     .clk                 (clk),
     .core_reset          (core_reset),
     .scan_en             (scan_en),
@@ -408,10 +412,14 @@ module ciip_engine #(
     .block_valid         (block_valid),
     .block_half          (block_half),
     .kind                (block_kind),
-    .shape               (block_shape),
-    .swap                (block_swap),
-    .offsets             (block_offsets),
-    .fractions           (block_fractions),
+    .group_shape         (group_shape),
+    .group_swap          (group_swap),
+    .group_half          (group_half),
+    .group_offsets       (group_offsets),
+    .group_fractions     (group_fractions),
+    .group_template_left (group_template_left),
+    .group_origin_x      (group_origin_x),
+    .group_origin_y      (group_origin_y),
     .template_left       (block_template_left),
     .origin_x            (block_origin_x),
     .origin_y            (block_origin_y),
@@ -442,38 +450,42 @@ module ciip_engine #(
     .raw_left     (raw_left),
     .extension_a  (extension_a),
     .extension_b  (extension_b),
-    .even_word    (even_word),
-    .odd_word     (odd_word),
+    .first_word   (first_word),
+    .second_word  (second_word),
     .window       (window)
   );
 
   // Interpolation lanes
   ciip_lanes #(.LANES(LANES)) u_lanes (
-    .clk           (clk),
-    .core_reset    (core_reset),
-    .scan_en       (scan_en),
-    .block_valid   (block_valid),
-    .block_half    (block_half),
-    .kind          (block_kind),
-    .shape         (block_shape),
-    .swap          (block_swap),
-    .offsets       (block_offsets),
-    .fractions     (block_fractions),
-    .template_left (block_template_left),
-    .origin_x      (block_origin_x),
-    .origin_y      (block_origin_y),
-    .log_width     (block_log_width),
-    .log_height    (block_log_height),
-    .shift         (block_shift),
-    .top_right     (block_top_right),
-    .bottom_left   (block_bottom_left),
-    .dc_value      (block_dc_value),
-    .corner        (block_corner),
-    .window        (window),
-    .even_word     (even_word),
-    .odd_word      (odd_word),
-    .result_valid  (lane_valid),
-    .result        (lane_result)
+    .clk                 (clk),
+    .core_reset          (core_reset),
+    .scan_en             (scan_en),
+    .block_valid         (block_valid),
+    .block_half          (block_half),
+    .kind                (block_kind),
+    .group_shape         (group_shape),
+    .group_swap          (group_swap),
+    .group_half          (group_half),
+    .group_offsets       (group_offsets),
+    .group_fractions     (group_fractions),
+    .group_template_left (group_template_left),
+    .group_origin_x      (group_origin_x),
+    .group_origin_y      (group_origin_y),
+    .template_left       (block_template_left),
+    .origin_x            (block_origin_x),
+    .origin_y            (block_origin_y),
+    .log_width           (block_log_width),
+    .log_height          (block_log_height),
+    .shift               (block_shift),
+    .top_right           (block_top_right),
+    .bottom_left         (block_bottom_left),
+    .dc_value            (block_dc_value),
+    .corner              (block_corner),
+    .window              (window),
+    .first_word          (first_word),
+    .second_word         (second_word),
+    .result_valid        (lane_valid),
+    .result              (lane_result)
   );
 
   // Carry the pass tags along the lanes

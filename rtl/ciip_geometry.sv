@@ -1,5 +1,7 @@
 // Block geometry of a lane pass
-module ciip_geometry (
+module ciip_geometry #(
+  parameter int GROUPS = 4
+) (
   input  logic        clk,
   input  logic        core_reset,
   input  logic        scan_en,
@@ -30,10 +32,14 @@ module ciip_geometry (
   output logic        block_valid,
   output logic        block_half,
   output logic [1:0]  kind,
-  output logic        shape,
-  output logic        swap,
-  output logic [23:0] offsets,
-  output logic [39:0] fractions,
+  output logic [GROUPS-1:0]       group_shape,
+  output logic [GROUPS-1:0]       group_swap,
+  output logic [GROUPS-1:0]       group_half,
+  output logic [GROUPS-1:0][23:0] group_offsets,
+  output logic [GROUPS-1:0][39:0] group_fractions,
+  output logic [GROUPS-1:0]       group_template_left,
+  output logic [GROUPS-1:0][6:0]  group_origin_x,
+  output logic [GROUPS-1:0][6:0]  group_origin_y,
   output logic        template_left,
   output logic [6:0]  origin_x,
   output logic [6:0]  origin_y,
@@ -148,11 +154,17 @@ module ciip_geometry (
     if (issue_valid) begin
       block_half    <= issue_half;
       kind          <= issue_kind;
-      shape         <= issue_shape;
-      swap          <= issue_swap;
-      offsets       <= offsets_next;
-      fractions     <= fractions_next;
       template_left <= issue_template_left;
+      for (int g = 0; g < GROUPS; g++) begin
+        group_shape[g]         <= issue_shape;
+        group_swap[g]          <= issue_swap;
+        group_half[g]          <= issue_half;
+        group_offsets[g]       <= offsets_next;
+        group_fractions[g]     <= fractions_next;
+        group_template_left[g] <= issue_template_left;
+        group_origin_x[g]      <= issue_x0;
+        group_origin_y[g]      <= issue_y0;
+      end
       origin_x      <= issue_x0;
       origin_y      <= issue_y0;
       log_width     <= issue_log_width;

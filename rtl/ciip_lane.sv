@@ -4,19 +4,23 @@ module ciip_lane #(
   parameter int LANES = 16
 ) (
   input  logic         clk,
+  input  logic         block_valid,
   input  logic         tap_valid,
   input  logic         product_valid,
   input  logic         sum_valid,
 
-  input  logic [1:0]   kind,
   input  logic         shape,
   input  logic         swap,
   input  logic         half,
   input  logic [23:0]  offsets,
   input  logic [39:0]  fractions,
-  input  logic         template_left,
+  input  logic         block_template_left,
   input  logic [6:0]   origin_x,
   input  logic [6:0]   origin_y,
+
+  input  logic [1:0]   kind,
+  input  logic         tap_half,
+  input  logic         template_left,
   input  logic [2:0]   log_width,
   input  logic [2:0]   log_height,
   input  logic [1:0]   quarter_x,
@@ -28,48 +32,54 @@ module ciip_lane #(
   input  logic [19:0]  corner,
 
   input  logic [119:0] window,
-  input  logic [159:0] even_word,
-  input  logic [159:0] odd_word,
+  input  logic [159:0] first_word,
+  input  logic [159:0] second_word,
 
   output logic [9:0]   sample
 );
 
-  localparam logic [1:0] KIND_ANGULAR       = 2'd0;
-  localparam logic [1:0] KIND_PLANAR_BLOCK  = 2'd1;
-  localparam logic [1:0] KIND_PLANAR_TILE   = 2'd2;
+  localparam logic [1:0] KIND_ANGULAR      = 2'd0;
+  localparam logic [1:0] KIND_PLANAR_BLOCK = 2'd1;
+  localparam logic [1:0] KIND_PLANAR_TILE  = 2'd2;
 
-  logic [3:0]        position;
-  logic [2:0]        row;
-  logic [2:0]        column;
-  logic [2:0]        along;
-  logic [2:0]        across;
-  logic [3:0]        offset;
-  logic [4:0]        fraction;
-  logic [31:0]       filter;
-  logic [9:0]        window_tap [4];
-  logic [9:0]        planar_top;
-  logic [9:0]        planar_left;
-  logic [2:0]        step_x;
-  logic [2:0]        step_y;
-  logic [7:0]        x;
-  logic [7:0]        y;
-  logic [2:0]        ratio_width;
-  logic [2:0]        ratio_height;
-  logic [7:0]        weight_top;
-  logic [7:0]        weight_bottom;
-  logic [7:0]        weight_left;
-  logic [7:0]        weight_right;
-  logic [9:0]        tap [4];
-  logic [7:0]        coefficient [4];
-  logic [9:0]        tap_q [4];
-  logic [7:0]        coefficient_q [4];
-  logic [3:0]        shift_t;
+  logic [3:0]         position;
+  logic [2:0]         row;
+  logic [2:0]         column;
+  logic [2:0]         along;
+  logic [2:0]         across;
+  logic [2:0]         step_x;
+  logic [2:0]         step_y;
+  logic [3:0]         offset;
+  logic [4:0]         fraction;
+  logic [7:0]         x;
+  logic [7:0]         y;
+
+  logic [3:0]         tap_position;
+  logic [31:0]        filter;
+  logic [9:0]         window_tap [4];
+  logic [9:0]         planar_top;
+  logic [9:0]         planar_left;
+  logic [2:0]         ratio_width;
+  logic [2:0]         ratio_height;
+  logic [7:0]         weight_top;
+  logic [7:0]         weight_bottom;
+  logic [7:0]         weight_left;
+  logic [7:0]         weight_right;
+  logic [9:0]         tap [4];
+  logic [7:0]         coefficient [4];
+  logic [9:0]         tap_q [4];
+  logic [7:0]         coefficient_q [4];
+  logic [8:0]         rounding;
+  logic [8:0]         rounding_q;
+  logic               planar_q;
+  logic [3:0]         shift_t;
   logic signed [18:0] product [4];
   logic signed [18:0] partial [2];
   logic signed [18:0] partial_q [2];
-  logic [3:0]        shift_m;
+  logic               planar_m;
+  logic [3:0]         shift_m;
   logic signed [19:0] total;
-  logic signed [19:0] scaled;
+  logic [9:0]         planar_sample;
 
   // Cubic interpolation filter fC
   function automatic logic [31:0] cubic(input logic [4:0] f);
@@ -109,48 +119,63 @@ module ciip_lane #(
     endcase
   endfunction
 
-  // Place the lane in its block
+  // Place the lane in its block and register its position
+  // Offsets and fractions are resolved one stage ahead of the taps, so the
+  // tap select sees registers only.
   assign position = half ? 4'(INDEX + LANES) : 4'(INDEX);
   assign row      = shape ? {1'b0, position[3:2]} : {2'b00, position[3]};
   assign column   = shape ? {1'b0, position[1:0]} : position[2:0];
   assign along    = swap ? row : column;
   assign across   = swap ? column : row;
 
+  always_comb begin
+    if (shape) begin
+      step_x = {1'b0, position[1:0]};
+      step_y = {1'b0, position[3:2]};
+    end else if (block_template_left) begin
+      step_x = {2'b00, position[3]};
+      step_y = position[2:0];
+    end else begin
+      step_x = position[2:0];
+      step_y = {2'b00, position[3]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (block_valid) begin
+      offset   <= {1'b0, along} + {1'b0, offsets[3*across +: 3]};
+      fraction <= fractions[5*across +: 5];
+      x        <= {1'b0, origin_x} + {5'd0, step_x};
+      y        <= {1'b0, origin_y} + {5'd0, step_y};
+    end
+  end
+
   // Select the angular taps from the window
-  assign offset   = {1'b0, along} + {1'b0, offsets[3*across +: 3]};
-  assign fraction = fractions[5*across +: 5];
-  assign filter   = cubic(fraction);
+  assign filter = cubic(fraction);
 
   always_comb begin
     for (int t = 0; t < 4; t++)
       window_tap[t] = window[10*(offset + 4'(t)) +: 10];
   end
 
-  // Find the planar position and neighbors
+  // Find the planar neighbors
+  assign tap_position = tap_half ? 4'(INDEX + LANES) : 4'(INDEX);
+
   always_comb begin
     if (kind == KIND_PLANAR_TILE) begin
-      step_x      = {1'b0, position[1:0]};
-      step_y      = {1'b0, position[3:2]};
-      planar_top  = even_word[10*{quarter_x, position[1:0]} +: 10];
-      planar_left = odd_word[10*{quarter_y, position[3:2]} +: 10];
+      planar_top  = first_word[10*{quarter_x, tap_position[1:0]} +: 10];
+      planar_left = second_word[10*{quarter_y, tap_position[3:2]} +: 10];
     end else if (template_left) begin
-      step_x      = {2'b00, position[3]};
-      step_y      = position[2:0];
-      planar_top  = corner[10*position[3] +: 10];
+      planar_top  = corner[10*tap_position[3] +: 10];
       planar_left = window_tap[0];
     end else begin
-      step_x      = position[2:0];
-      step_y      = {2'b00, position[3]};
       planar_top  = window_tap[0];
-      planar_left = corner[10*position[3] +: 10];
+      planar_left = corner[10*tap_position[3] +: 10];
     end
   end
 
-  assign x            = {1'b0, origin_x} + {5'd0, step_x};
-  assign y            = {1'b0, origin_y} + {5'd0, step_y};
-  assign ratio_width  = (log_width > log_height) ? log_width - log_height : 3'd0;
-  assign ratio_height = (log_height > log_width) ? log_height - log_width : 3'd0;
-
+  assign ratio_width   = (log_width > log_height) ? log_width - log_height : 3'd0;
+  assign ratio_height  = (log_height > log_width) ? log_height - log_width : 3'd0;
   assign weight_top    = ((8'd1 << log_height) - 8'd1 - y) << ratio_width;
   assign weight_bottom = (y + 8'd1) << ratio_width;
   assign weight_left   = ((8'd1 << log_width) - 8'd1 - x) << ratio_height;
@@ -158,6 +183,7 @@ module ciip_lane #(
 
   // Choose taps and coefficients by prediction kind
   always_comb begin
+    rounding = 9'd32;
     case (kind)
       KIND_ANGULAR: begin
         for (int t = 0; t < 4; t++) begin
@@ -174,6 +200,7 @@ module ciip_lane #(
         coefficient[1] = weight_bottom;
         coefficient[2] = weight_left;
         coefficient[3] = weight_right;
+        rounding       = 9'd1 << (shift - 4'd1);
       end
       default: begin
         tap[0]         = 10'd0;
@@ -192,37 +219,43 @@ module ciip_lane #(
     if (tap_valid) begin
       tap_q         <= tap;
       coefficient_q <= coefficient;
+      rounding_q    <= rounding;
+      planar_q      <= kind == KIND_PLANAR_BLOCK || kind == KIND_PLANAR_TILE;
       shift_t       <= shift;
     end
   end
 
-  // Multiply and add in pairs
+  // Multiply and add in pairs, with the rounding in the first pair
   always_comb begin
     for (int t = 0; t < 4; t++)
       product[t] = $signed(coefficient_q[t]) * $signed({1'b0, tap_q[t]});
-    for (int p = 0; p < 2; p++)
-      partial[p] = product[2*p] + product[2*p+1];
+    partial[0] = product[0] + product[1] + $signed({10'd0, rounding_q});
+    partial[1] = product[2] + product[3];
   end
 
   always_ff @(posedge clk) begin
     if (product_valid) begin
       partial_q <= partial;
+      planar_m  <= planar_q;
       shift_m   <= shift_t;
     end
   end
 
-  // Round, scale and clip
-  assign total  = 20'(partial_q[0]) + 20'(partial_q[1]) + (20'sd1 <<< (shift_m - 4'd1));
-  assign scaled = total >>> shift_m;
+  // Scale, and clip the angular and DC results
+  // Planar weights sum to the divisor, so only the filter can leave the range.
+  assign total         = 20'(partial_q[0]) + 20'(partial_q[1]);
+  assign planar_sample = 10'(total >>> shift_m);
 
   always_ff @(posedge clk) begin
     if (sum_valid) begin
-      if (scaled < 0)
+      if (planar_m)
+        sample <= planar_sample;
+      else if (total[19])
         sample <= 10'd0;
-      else if (scaled > 20'sd1023)
+      else if (total[18:16] != 3'd0)
         sample <= 10'd1023;
       else
-        sample <= scaled[9:0];
+        sample <= total[15:6];
     end
   end
 

@@ -1,6 +1,7 @@
 // Interpolation lane array
 module ciip_lanes #(
-  parameter int LANES = 16
+  parameter int LANES  = 16,
+  parameter int GROUPS = LANES / 4
 ) (
   input  logic         clk,
   input  logic         core_reset,
@@ -9,10 +10,14 @@ module ciip_lanes #(
   input  logic         block_valid,
   input  logic         block_half,
   input  logic [1:0]   kind,
-  input  logic         shape,
-  input  logic         swap,
-  input  logic [23:0]  offsets,
-  input  logic [39:0]  fractions,
+  input  logic [GROUPS-1:0]        group_shape,
+  input  logic [GROUPS-1:0]        group_swap,
+  input  logic [GROUPS-1:0]        group_half,
+  input  logic [GROUPS-1:0][23:0]  group_offsets,
+  input  logic [GROUPS-1:0][39:0]  group_fractions,
+  input  logic [GROUPS-1:0]        group_template_left,
+  input  logic [GROUPS-1:0][6:0]   group_origin_x,
+  input  logic [GROUPS-1:0][6:0]   group_origin_y,
   input  logic         template_left,
   input  logic [6:0]   origin_x,
   input  logic [6:0]   origin_y,
@@ -25,14 +30,12 @@ module ciip_lanes #(
   input  logic [19:0]  corner,
 
   input  logic [119:0] window,
-  input  logic [159:0] even_word,
-  input  logic [159:0] odd_word,
+  input  logic [159:0] first_word,
+  input  logic [159:0] second_word,
 
   output logic         result_valid,
   output logic [159:0] result
 );
-
-  localparam int GROUPS = LANES / 4;
 
   logic        unit_clk;
   logic        unit_active;
@@ -42,23 +45,19 @@ module ciip_lanes #(
   logic        output_valid;
   logic [3:0]  half_pipe;
 
-  // Mode parameters, one register set per group of four lanes
-  logic [1:0]  group_kind [GROUPS];
-  logic        group_shape [GROUPS];
-  logic        group_swap [GROUPS];
-  logic        group_half [GROUPS];
-  logic [23:0] group_offsets [GROUPS];
-  logic [39:0] group_fractions [GROUPS];
-  logic        group_template_left [GROUPS];
-  logic [6:0]  group_origin_x [GROUPS];
-  logic [6:0]  group_origin_y [GROUPS];
-  logic [2:0]  group_log_width [GROUPS];
-  logic [2:0]  group_log_height [GROUPS];
-  logic [3:0]  group_shift [GROUPS];
-  logic [9:0]  group_top_right [GROUPS];
-  logic [9:0]  group_bottom_left [GROUPS];
-  logic [9:0]  group_dc_value [GROUPS];
-  logic [19:0] group_corner [GROUPS];
+  // Pass parameters, one register set per group of four lanes
+  logic [1:0]  tap_kind [GROUPS];
+  logic        tap_half [GROUPS];
+  logic        tap_template_left [GROUPS];
+  logic [2:0]  tap_log_width [GROUPS];
+  logic [2:0]  tap_log_height [GROUPS];
+  logic [1:0]  tap_quarter_x [GROUPS];
+  logic [1:0]  tap_quarter_y [GROUPS];
+  logic [3:0]  tap_shift [GROUPS];
+  logic [9:0]  tap_top_right [GROUPS];
+  logic [9:0]  tap_bottom_left [GROUPS];
+  logic [9:0]  tap_dc_value [GROUPS];
+  logic [19:0] tap_corner [GROUPS];
 
   logic [10*LANES-1:0] lane_sample;
 
@@ -87,26 +86,22 @@ module ciip_lanes #(
     half_pipe <= {half_pipe[2:0], block_half};
   end
 
-  // Replicate the mode parameters near each group
+  // Replicate the pass parameters near each group
   always_ff @(posedge unit_clk) begin
     for (int g = 0; g < GROUPS; g++) begin
       if (block_valid) begin
-        group_kind[g]          <= kind;
-        group_shape[g]         <= shape;
-        group_swap[g]          <= swap;
-        group_half[g]          <= block_half;
-        group_offsets[g]       <= offsets;
-        group_fractions[g]     <= fractions;
-        group_template_left[g] <= template_left;
-        group_origin_x[g]      <= origin_x;
-        group_origin_y[g]      <= origin_y;
-        group_log_width[g]     <= log_width;
-        group_log_height[g]    <= log_height;
-        group_shift[g]         <= shift;
-        group_top_right[g]     <= top_right;
-        group_bottom_left[g]   <= bottom_left;
-        group_dc_value[g]      <= dc_value;
-        group_corner[g]        <= corner;
+        tap_kind[g]          <= kind;
+        tap_half[g]          <= block_half;
+        tap_template_left[g] <= template_left;
+        tap_log_width[g]     <= log_width;
+        tap_log_height[g]    <= log_height;
+        tap_quarter_x[g]     <= origin_x[3:2];
+        tap_quarter_y[g]     <= origin_y[3:2];
+        tap_shift[g]         <= shift;
+        tap_top_right[g]     <= top_right;
+        tap_bottom_left[g]   <= bottom_left;
+        tap_dc_value[g]      <= dc_value;
+        tap_corner[g]        <= corner;
       end
     end
   end
@@ -116,32 +111,35 @@ module ciip_lanes #(
       .INDEX (l),
       .LANES (LANES)
     ) u_lane (
-      .clk           (unit_clk),
-      .tap_valid     (tap_valid),
-      .product_valid (product_valid),
-      .sum_valid     (sum_valid),
-      .kind          (group_kind[l/4]),
-      .shape         (group_shape[l/4]),
-      .swap          (group_swap[l/4]),
-      .half          (group_half[l/4]),
-      .offsets       (group_offsets[l/4]),
-      .fractions     (group_fractions[l/4]),
-      .template_left (group_template_left[l/4]),
-      .origin_x      (group_origin_x[l/4]),
-      .origin_y      (group_origin_y[l/4]),
-      .log_width     (group_log_width[l/4]),
-      .log_height    (group_log_height[l/4]),
-      .quarter_x     (group_origin_x[l/4][3:2]),
-      .quarter_y     (group_origin_y[l/4][3:2]),
-      .shift         (group_shift[l/4]),
-      .top_right     (group_top_right[l/4]),
-      .bottom_left   (group_bottom_left[l/4]),
-      .dc_value      (group_dc_value[l/4]),
-      .corner        (group_corner[l/4]),
-      .window        (window),
-      .even_word     (even_word),
-      .odd_word      (odd_word),
-      .sample        (lane_sample[10*l +: 10])
+      .clk                 (unit_clk),
+      .block_valid         (block_valid),
+      .tap_valid           (tap_valid),
+      .product_valid       (product_valid),
+      .sum_valid           (sum_valid),
+      .shape               (group_shape[l/4]),
+      .swap                (group_swap[l/4]),
+      .half                (group_half[l/4]),
+      .offsets             (group_offsets[l/4]),
+      .fractions           (group_fractions[l/4]),
+      .block_template_left (group_template_left[l/4]),
+      .origin_x            (group_origin_x[l/4]),
+      .origin_y            (group_origin_y[l/4]),
+      .kind                (tap_kind[l/4]),
+      .tap_half            (tap_half[l/4]),
+      .template_left       (tap_template_left[l/4]),
+      .log_width           (tap_log_width[l/4]),
+      .log_height          (tap_log_height[l/4]),
+      .quarter_x           (tap_quarter_x[l/4]),
+      .quarter_y           (tap_quarter_y[l/4]),
+      .shift               (tap_shift[l/4]),
+      .top_right           (tap_top_right[l/4]),
+      .bottom_left         (tap_bottom_left[l/4]),
+      .dc_value            (tap_dc_value[l/4]),
+      .corner              (tap_corner[l/4]),
+      .window              (window),
+      .first_word          (first_word),
+      .second_word         (second_word),
+      .sample              (lane_sample[10*l +: 10])
     );
   end
 

@@ -15,8 +15,8 @@ module ciip_tap_crossbar (
   input  logic [799:0]  extension_a,
   input  logic [799:0]  extension_b,
 
-  output logic [159:0]  even_word,
-  output logic [159:0]  odd_word,
+  output logic [159:0]  first_word,
+  output logic [159:0]  second_word,
   output logic [119:0]  window
 );
 
@@ -25,8 +25,7 @@ module ciip_tap_crossbar (
   logic [159:0] odd_source [19];
   logic [159:0] even_next;
   logic [159:0] odd_next;
-  logic         swap_q;
-  logic [3:0]   shift_q;
+  logic [3:0]   shift_q [12];
   logic [319:0] pair;
 
   ciip_clock_gate u_clock_gate (
@@ -68,21 +67,24 @@ module ciip_tap_crossbar (
       odd_next = odd_next | (odd_source[s] & {160{odd_select[s]}});
   end
 
+  // Put the word of the lower index first and register both
   always_ff @(posedge unit_clk) begin
     if (block_valid) begin
-      even_word <= even_next;
-      odd_word  <= odd_next;
-      swap_q    <= window_swap;
-      shift_q   <= window_shift;
+      first_word  <= window_swap ? odd_next : even_next;
+      second_word <= window_swap ? even_next : odd_next;
+      for (int i = 0; i < 12; i++)
+        shift_q[i] <= window_shift;
     end
   end
 
   // Form the twelve-sample window from the two registered words
-  assign pair = swap_q ? {even_word, odd_word} : {odd_word, even_word};
+  // Each window sample has its own copy of the shift, so no select register
+  // drives the whole window.
+  assign pair = {second_word, first_word};
 
   always_comb begin
     for (int i = 0; i < 12; i++)
-      window[10*i +: 10] = pair[10*(shift_q + 5'(i)) +: 10];
+      window[10*i +: 10] = pair[10*(shift_q[i] + 5'(i)) +: 10];
   end
 
 endmodule
