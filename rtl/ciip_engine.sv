@@ -89,8 +89,10 @@ module ciip_engine #(
   logic [2:0]   cu_w_force;
   logic         cu_start;
   logic         job_start;
-  logic [14:0]  job_inverse;
-  logic [6:0]   job_reach;
+  logic [3:0]   job_magnitude;
+  logic         job_negative;
+  logic [1:0]   job_side_code;
+  logic         job_template;
   logic         job_vertical;
   logic         job_copy;
   logic [7:0]   job_last_index;
@@ -271,8 +273,10 @@ module ciip_engine #(
     .cu_w_force           (cu_w_force),
     .cu_start             (cu_start),
     .job_start            (job_start),
-    .job_inverse          (job_inverse),
-    .job_reach            (job_reach),
+    .job_magnitude        (job_magnitude),
+    .job_negative         (job_negative),
+    .job_side_code        (job_side_code),
+    .job_template         (job_template),
     .job_vertical         (job_vertical),
     .job_copy             (job_copy),
     .job_last_index       (job_last_index),
@@ -365,8 +369,10 @@ module ciip_engine #(
     .core_reset     (core_reset),
     .scan_en        (scan_en),
     .job_start      (job_start),
-    .job_inverse    (job_inverse),
-    .job_reach      (job_reach),
+    .job_magnitude  (job_magnitude),
+    .job_negative   (job_negative),
+    .job_side_code  (job_side_code),
+    .job_template   (job_template),
     .job_vertical   (job_vertical),
     .job_copy       (job_copy),
     .job_last_index (job_last_index),

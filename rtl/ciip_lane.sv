@@ -4,10 +4,6 @@ module ciip_lane #(
   parameter int LANES = 16
 ) (
   input  logic         clk,
-  input  logic         block_valid,
-  input  logic         tap_valid,
-  input  logic         product_valid,
-  input  logic         sum_valid,
 
   input  logic         shape,
   input  logic         swap,
@@ -69,16 +65,14 @@ module ciip_lane #(
   logic [7:0]         coefficient [4];
   logic [9:0]         tap_q [4];
   logic [7:0]         coefficient_q [4];
-  logic [8:0]         rounding;
-  logic [8:0]         rounding_q;
   logic               planar_q;
   logic [3:0]         shift_t;
-  logic signed [18:0] product [4];
-  logic signed [18:0] partial [2];
-  logic signed [18:0] partial_q [2];
+  logic signed [19:0] product [4];
+  logic signed [20:0] partial [2];
+  logic signed [20:0] partial_q [2];
   logic               planar_m;
   logic [3:0]         shift_m;
-  logic signed [19:0] total;
+  logic signed [21:0] total;
   logic [9:0]         planar_sample;
 
   // Cubic interpolation filter fC
@@ -141,13 +135,13 @@ module ciip_lane #(
     end
   end
 
+  // The stage registers load on every clock of the unit, because an enable
+  // on all lanes would fan out from one flop; values without a pass are unused.
   always_ff @(posedge clk) begin
-    if (block_valid) begin
-      offset   <= {1'b0, along} + {1'b0, offsets[3*across +: 3]};
-      fraction <= fractions[5*across +: 5];
-      x        <= {1'b0, origin_x} + {5'd0, step_x};
-      y        <= {1'b0, origin_y} + {5'd0, step_y};
-    end
+    offset   <= {1'b0, along} + {1'b0, offsets[3*across +: 3]};
+    fraction <= fractions[5*across +: 5];
+    x        <= {1'b0, origin_x} + {5'd0, step_x};
+    y        <= {1'b0, origin_y} + {5'd0, step_y};
   end
 
   // Select the angular taps from the window
@@ -183,7 +177,6 @@ module ciip_lane #(
 
   // Choose taps and coefficients by prediction kind
   always_comb begin
-    rounding = 9'd32;
     case (kind)
       KIND_ANGULAR: begin
         for (int t = 0; t < 4; t++) begin
@@ -200,7 +193,6 @@ module ciip_lane #(
         coefficient[1] = weight_bottom;
         coefficient[2] = weight_left;
         coefficient[3] = weight_right;
-        rounding       = 9'd1 << (shift - 4'd1);
       end
       default: begin
         tap[0]         = 10'd0;
@@ -216,47 +208,43 @@ module ciip_lane #(
   end
 
   always_ff @(posedge clk) begin
-    if (tap_valid) begin
-      tap_q         <= tap;
-      coefficient_q <= coefficient;
-      rounding_q    <= rounding;
-      planar_q      <= kind == KIND_PLANAR_BLOCK || kind == KIND_PLANAR_TILE;
-      shift_t       <= shift;
-    end
+    tap_q         <= tap;
+    coefficient_q <= coefficient;
+    planar_q      <= kind == KIND_PLANAR_BLOCK || kind == KIND_PLANAR_TILE;
+    shift_t       <= shift;
   end
 
-  // Multiply and add in pairs, with the rounding in the first pair
+  // Multiply and add in pairs
+  // Every filter row and every planar weight set sums to twice the rounding
+  // constant, so each tap enters as 2r + 1 and the result is shifted one bit
+  // further, which rounds without an added constant.
   always_comb begin
     for (int t = 0; t < 4; t++)
-      product[t] = $signed(coefficient_q[t]) * $signed({1'b0, tap_q[t]});
-    partial[0] = product[0] + product[1] + $signed({10'd0, rounding_q});
-    partial[1] = product[2] + product[3];
+      product[t] = $signed(coefficient_q[t]) * $signed({1'b0, tap_q[t], 1'b1});
+    partial[0] = 21'(product[0]) + 21'(product[1]);
+    partial[1] = 21'(product[2]) + 21'(product[3]);
   end
 
   always_ff @(posedge clk) begin
-    if (product_valid) begin
-      partial_q <= partial;
-      planar_m  <= planar_q;
-      shift_m   <= shift_t;
-    end
+    partial_q <= partial;
+    planar_m  <= planar_q;
+    shift_m   <= shift_t;
   end
 
   // Scale, and clip the angular and DC results
   // Planar weights sum to the divisor, so only the filter can leave the range.
-  assign total         = 20'(partial_q[0]) + 20'(partial_q[1]);
-  assign planar_sample = 10'(total >>> shift_m);
+  assign total         = 22'(partial_q[0]) + 22'(partial_q[1]);
+  assign planar_sample = 10'(total >>> (shift_m + 4'd1));
 
   always_ff @(posedge clk) begin
-    if (sum_valid) begin
-      if (planar_m)
-        sample <= planar_sample;
-      else if (total[19])
-        sample <= 10'd0;
-      else if (total[18:16] != 3'd0)
-        sample <= 10'd1023;
-      else
-        sample <= total[15:6];
-    end
+    if (planar_m)
+      sample <= planar_sample;
+    else if (total[21])
+      sample <= 10'd0;
+    else if (total[20:17] != 4'd0)
+      sample <= 10'd1023;
+    else
+      sample <= total[16:7];
   end
 
 endmodule

@@ -112,10 +112,6 @@ module ciip_lanes #(
       .LANES (LANES)
     ) u_lane (
       .clk                 (unit_clk),
-      .block_valid         (block_valid),
-      .tap_valid           (tap_valid),
-      .product_valid       (product_valid),
-      .sum_valid           (sum_valid),
       .shape               (group_shape[l/4]),
       .swap                (group_swap[l/4]),
       .half                (group_half[l/4]),

@@ -51,8 +51,10 @@ module ciip_scheduler #(
   output logic         cu_start,
 
   output logic         job_start,
-  output logic [14:0]  job_inverse,
-  output logic [6:0]   job_reach,
+  output logic [3:0]   job_magnitude,
+  output logic         job_negative,
+  output logic [1:0]   job_side_code,
+  output logic         job_template,
   output logic         job_vertical,
   output logic         job_copy,
   output logic [7:0]   job_last_index,
@@ -223,7 +225,6 @@ module ciip_scheduler #(
   logic [6:0]  job_mode;
   logic [6:0]  job_mode_angle;
   logic        job_mode_vertical;
-  logic signed [13:0] job_product;
 
   // block fields
   logic [6:0]  mode;
@@ -326,25 +327,25 @@ module ciip_scheduler #(
     endcase
   endfunction
 
-  // Inverse angle by magnitude
-  function automatic logic [14:0] inverse_angle(input logic [6:0] a);
+  // Index of an angle magnitude in 1, 2, 3, 4, 6, 8, .., 20, 23, 26, 29, 32
+  function automatic logic [3:0] magnitude_code(input logic [6:0] a);
     case (a[6] ? 7'(-a) : a)
-      7'd1:    inverse_angle = 15'd16384;
-      7'd2:    inverse_angle = 15'd8192;
-      7'd3:    inverse_angle = 15'd5461;
-      7'd4:    inverse_angle = 15'd4096;
-      7'd6:    inverse_angle = 15'd2731;
-      7'd8:    inverse_angle = 15'd2048;
-      7'd10:   inverse_angle = 15'd1638;
-      7'd12:   inverse_angle = 15'd1365;
-      7'd14:   inverse_angle = 15'd1170;
-      7'd16:   inverse_angle = 15'd1024;
-      7'd18:   inverse_angle = 15'd910;
-      7'd20:   inverse_angle = 15'd819;
-      7'd23:   inverse_angle = 15'd712;
-      7'd26:   inverse_angle = 15'd630;
-      7'd29:   inverse_angle = 15'd565;
-      default: inverse_angle = 15'd512;
+      7'd1:    magnitude_code = 4'd0;
+      7'd2:    magnitude_code = 4'd1;
+      7'd3:    magnitude_code = 4'd2;
+      7'd4:    magnitude_code = 4'd3;
+      7'd6:    magnitude_code = 4'd4;
+      7'd8:    magnitude_code = 4'd5;
+      7'd10:   magnitude_code = 4'd6;
+      7'd12:   magnitude_code = 4'd7;
+      7'd14:   magnitude_code = 4'd8;
+      7'd16:   magnitude_code = 4'd9;
+      7'd18:   magnitude_code = 4'd10;
+      7'd20:   magnitude_code = 4'd11;
+      7'd23:   magnitude_code = 4'd12;
+      7'd26:   magnitude_code = 4'd13;
+      7'd29:   magnitude_code = 4'd14;
+      default: magnitude_code = 4'd15;
     endcase
   endfunction
 
@@ -692,19 +693,10 @@ module ciip_scheduler #(
   end
 
   // Start a projection job
-  // The job carries the inverse angle and the number of side samples that a
-  // negative angle reaches, ceil(n2 * |a| / 32), so the builder places its
-  // first word in the cycle of the start.
   always_comb begin
-    logic [6:0] side;
-    job_mode        = search_job ? modes[7*build_index[2:0] +: 7] : (luma_jobs[0] ? second_mode : best_mode);
-    job_mode_angle  = mode_angle(job_mode);
+    job_mode          = search_job ? modes[7*build_index[2:0] +: 7] : (luma_jobs[0] ? second_mode : best_mode);
+    job_mode_angle    = mode_angle(job_mode);
     job_mode_vertical = job_mode >= 7'd34;
-    if (search_job)
-      side = job_mode_vertical ? 7'(height) + 7'd2 : 7'(width) + 7'd2;
-    else
-      side = job_mode_vertical ? 7'(height) : 7'(width);
-    job_product = $signed({7'd0, side}) * $signed(job_mode_angle);
   end
 
   always_ff @(posedge unit_clk) begin
@@ -713,8 +705,10 @@ module ciip_scheduler #(
     end else begin
       job_start <= job_now;
       if (job_now) begin
-        job_inverse    <= inverse_angle(job_mode_angle);
-        job_reach      <= job_mode_angle[6] ? 7'(-(job_product >>> 5)) : 7'd0;
+        job_magnitude  <= magnitude_code(job_mode_angle);
+        job_negative   <= job_mode_angle[6];
+        job_side_code  <= job_mode_vertical ? cu_height_code : cu_width_code;
+        job_template   <= search_job;
         job_vertical   <= job_mode_vertical;
         job_copy       <= search_job ? build_index[0] : luma_jobs[0];
         job_last_index <= search_job ? width + height + 8'd4 : width + height;
