@@ -193,8 +193,21 @@ module ciip_tb;
     .index         (inter_index)
   );
 
+  // The engine counts the parts of a set itself, so a run may send every
+  // header with a wrong part field
+  logic header_beat [0:MAX_BEATS-1];
+  logic wrong_parts = 1'b0;
+
+  function automatic logic [159:0] neighbor_beat(input int index);
+    logic [159:0] beat;
+    beat = nbr_beats[index % MAX_BEATS];
+    if (wrong_parts && header_beat[index % MAX_BEATS])
+      beat[1:0] = beat[1:0] == 2'd2 ? 2'd0 : beat[1:0] + 2'd1;
+    return beat;
+  endfunction
+
   assign cmd_data = cmd_beats[cmd_index % (2 * MAX_CUS)];
-  assign nbr_data = nbr_beats[nbr_index % MAX_BEATS];
+  assign nbr_data = neighbor_beat(nbr_index);
   assign inter_data = inter_beats[inter_index % MAX_BEATS];
 
   // A command counts once its second beat is sent
@@ -349,6 +362,13 @@ module ciip_tb;
     for (int cu = 0; cu < cu_count; cu++)
       for (int beat = pred_offset[cu]; beat < pred_offset[cu + 1]; beat++)
         cu_of_beat[beat] = cu;
+    for (int beat = 0; beat < MAX_BEATS; beat++)
+      header_beat[beat] = 1'b0;
+    for (int cu = 0; cu < cu_count; cu++) begin
+      header_beat[nbr_offset[cu]] = 1'b1;
+      header_beat[nbr_offset[cu] + int'(cu_words[cu + 1][7:0])] = 1'b1;
+      header_beat[nbr_offset[cu] + int'(cu_words[cu + 1][7:0]) + int'(cu_words[cu + 1][15:8])] = 1'b1;
+    end
     for (int beat = pred_offset[cu_count]; beat < MAX_BEATS; beat++)
       cu_of_beat[beat] = cu_count;
     $display("case %s: %0d CUs, %0d neighbor, %0d inter and %0d prediction beats", name, cu_count,
@@ -609,8 +629,10 @@ module ciip_tb;
   endtask
 
   // Random, intra and weight cases, with their configuration per CU
-  task automatic run_case(input string name, input int gap, input int ready, input logic sample_cu_done);
+  task automatic run_case(input string name, input int gap, input int ready, input logic sample_cu_done,
+                          input logic scramble);
     load_case(name);
+    wrong_parts = scramble;
     reset_both();
     set_traffic(gap, ready);
     if (sample_cu_done) begin
@@ -994,10 +1016,10 @@ module ciip_tb;
     $display("run %s, seed %0d", test, seed);
     case (test)
       "workload": run_workload();
-      "random_a": run_case("random_a", 25, 75, 1'b1);
-      "random_b": run_case("random_b", 25, 75, 1'b0);
-      "intra": run_case("intra", 10, 90, 1'b0);
-      "weights": run_case("weights", 10, 90, 1'b0);
+      "random_a": run_case("random_a", 25, 75, 1'b1, 1'b0);
+      "random_b": run_case("random_b", 25, 75, 1'b0, 1'b1);
+      "intra": run_case("intra", 10, 90, 1'b0, 1'b0);
+      "weights": run_case("weights", 10, 90, 1'b0, 1'b0);
       "core_reset": run_core_reset();
       "fabric_reset": run_fabric_reset();
       "backpressure": run_backpressure();

@@ -112,6 +112,35 @@ module tb_port_checker (
     end
   end
 
+  // Stream outputs are registered, so they move only at edges of clk
+  realtime last_edge = 0.0;
+  logic edge_seen = 1'b0;
+
+  always @(posedge clk) begin
+    last_edge = $realtime;
+    edge_seen = 1'b1;
+  end
+
+  task automatic check_edge(input string name);
+    if (edge_seen && $realtime != last_edge)
+      fail($sformatf("%s changed %0.3f ns after an edge of clk", name, $realtime - last_edge));
+  endtask
+
+  always @(cmd_ready)
+    check_edge("cmd_ready");
+
+  always @(inter_ready)
+    check_edge("inter_ready");
+
+  always @(nbr_ready)
+    check_edge("nbr_ready");
+
+  always @(pred_valid)
+    check_edge("pred_valid");
+
+  always @(pred_data)
+    check_edge("pred_data");
+
   // Fabric outputs known once hresetn has acted
   always @(posedge hclk) begin
     if (!hresetn)
