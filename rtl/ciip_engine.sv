@@ -143,6 +143,8 @@ module ciip_engine #(
   logic [9:0]   corner_left;
   logic [19:0]  above_start;
   logic [19:0]  left_start;
+  logic [9:0]   end_above;
+  logic [9:0]   end_left;
   logic [19:0]  top_right;
   logic [19:0]  bottom_left;
   logic [9:0]   dc_value;
@@ -358,6 +360,8 @@ module ciip_engine #(
     .corner_left  (corner_left),
     .above_start  (above_start),
     .left_start   (left_start),
+    .end_above    (end_above),
+    .end_left     (end_left),
     .top_right    (top_right),
     .bottom_left  (bottom_left),
     .dc_value     (dc_value)
@@ -381,6 +385,8 @@ module ciip_engine #(
     .raw_left       (raw_left),
     .corner_above   (corner_above),
     .corner_left    (corner_left),
+    .end_above      (end_above),
+    .end_left       (end_left),
     .idle           (builder_idle),
     .available      (builder_available),
     .copy_ready     (copy_ready),

@@ -16,6 +16,7 @@ module ciip_line_capture (
   output logic [9:0]    corner,
   output logic [19:0]   start,
   output logic [19:0]   far_corner,
+  output logic [9:0]    end_sample,
   output logic [16:0]   sum
 );
 
@@ -72,6 +73,8 @@ module ciip_line_capture (
       corner <= data[9:0];
       start  <= data[29:10];
     end
+    if (valid && last)
+      end_sample <= data[9:0];
     if (valid && word == 6'(corner_index >> 2)) begin
       if (plane)
         far_corner[19:10] <= data[10*corner_index[1:0] +: 10];

@@ -18,6 +18,8 @@ module ciip_projection (
   input  logic [1439:0] raw_left,
   input  logic [9:0]    corner_above,
   input  logic [9:0]    corner_left,
+  input  logic [9:0]    end_above,
+  input  logic [9:0]    end_left,
 
   output logic          idle,
   output logic          available,
@@ -36,7 +38,8 @@ module ciip_projection (
   logic [2:0]  word;
   logic        last;
   logic [3:0]  window;
-  logic [7:0]  slot_position [16];
+  logic [7:0]  last_index;
+  logic [11:0] slot_position [16];
   logic [15:0] slot_valid;
   logic [15:0] slot_corner;
 
@@ -61,17 +64,20 @@ module ciip_projection (
   logic        source_copy;
   logic [7:0]  source_last_index;
   logic [2:0]  source_word;
-  logic [6:0]  source_reach;
   logic        source_more;
-  logic [7:0]  position [16];
+  logic [11:0] position [16];
   logic [15:0] valid;
   logic [15:0] corner;
+  logic [15:0] magnitude_select;
+  logic [4:0]  word_select;
 
   logic        step;
   logic        word_done;
   logic        load;
   logic [159:0] side_word;
   logic [9:0]  main_corner;
+  logic [9:0]  side_end;
+  logic [15:0] clamped;
   logic [9:0]  gathered [16];
   logic [15:0] remaining;
 
@@ -84,57 +90,17 @@ module ciip_projection (
     .gated_clk   (unit_clk)
   );
 
-  // Side index of distance n, (n * inv + 256) >> 9, by angle magnitude
-  function automatic logic [11:0] side_index(input logic [3:0] magnitude, input logic [6:0] n);
-    logic [21:0] scaled;
-    case (magnitude)
-      4'd0:    scaled = 22'(n) * 22'd16384;
-      4'd1:    scaled = 22'(n) * 22'd8192;
-      4'd2:    scaled = 22'(n) * 22'd5461;
-      4'd3:    scaled = 22'(n) * 22'd4096;
-      4'd4:    scaled = 22'(n) * 22'd2731;
-      4'd5:    scaled = 22'(n) * 22'd2048;
-      4'd6:    scaled = 22'(n) * 22'd1638;
-      4'd7:    scaled = 22'(n) * 22'd1365;
-      4'd8:    scaled = 22'(n) * 22'd1170;
-      4'd9:    scaled = 22'(n) * 22'd1024;
-      4'd10:   scaled = 22'(n) * 22'd910;
-      4'd11:   scaled = 22'(n) * 22'd819;
-      4'd12:   scaled = 22'(n) * 22'd712;
-      4'd13:   scaled = 22'(n) * 22'd630;
-      4'd14:   scaled = 22'(n) * 22'd565;
-      default: scaled = 22'(n) * 22'd512;
-    endcase
-    side_index = 12'((scaled + 22'd256) >> 9);
-  endfunction
+  // Inverse angle by magnitude code
+  localparam int INVERSE [16] = '{16384, 8192, 5461, 4096, 2731, 2048, 1638, 1365,
+                                  1170, 1024, 910, 819, 712, 630, 565, 512};
+
+  localparam int MAGNITUDE [16] = '{1, 2, 3, 4, 6, 8, 10, 12, 14, 16, 18, 20, 23, 26, 29, 32};
 
   // Side samples that a pass reaches, ceil(n2 * |a| / 32)
-  function automatic logic [6:0] side_reach(input logic [3:0] magnitude, input logic [1:0] side_code,
-                                            input logic template_block);
-    logic [6:0]  side;
-    logic [5:0]  angle;
-    logic [12:0] product;
-    side = (7'd8 << side_code) + (template_block ? 7'd2 : 7'd0);
-    case (magnitude)
-      4'd0:    angle = 6'd1;
-      4'd1:    angle = 6'd2;
-      4'd2:    angle = 6'd3;
-      4'd3:    angle = 6'd4;
-      4'd4:    angle = 6'd6;
-      4'd5:    angle = 6'd8;
-      4'd6:    angle = 6'd10;
-      4'd7:    angle = 6'd12;
-      4'd8:    angle = 6'd14;
-      4'd9:    angle = 6'd16;
-      4'd10:   angle = 6'd18;
-      4'd11:   angle = 6'd20;
-      4'd12:   angle = 6'd23;
-      4'd13:   angle = 6'd26;
-      4'd14:   angle = 6'd29;
-      default: angle = 6'd32;
-    endcase
-    product    = 13'(side) * 13'(angle) + 13'd31;
-    side_reach = 7'(product >> 5);
+  function automatic int side_reach(input int magnitude_index, input int side_code, input int template_block);
+    int side;
+    side       = (8 << side_code) + (template_block != 0 ? 2 : 0);
+    side_reach = (side * MAGNITUDE[magnitude_index] + 31) / 32;
   endfunction
 
   // Take the next word from the register, or a new job straight from its start
@@ -162,23 +128,52 @@ module ciip_projection (
       source_last_index = job_last_index;
       source_word       = 3'd0;
     end
-    source_reach = source_negative ? side_reach(source_magnitude, source_side_code, source_template) : 7'd0;
-    source_more  = source_word != 3'(source_reach >> 4);
+  end
+
+  assign magnitude_select = 16'd1 << source_magnitude;
+  assign word_select      = 5'd1 << source_word;
+
+  // Decide slot validity and further words from one-hot selects of constants
+  always_comb begin
+    logic [3:0] side_select;
+    logic [1:0] template_select;
+    side_select     = 4'd1 << source_side_code;
+    template_select = 2'd1 << source_template;
+    source_more     = 1'b0;
+    for (int t = 0; t < 16; t++)
+      valid[t] = 1'b0;
+    for (int m = 0; m < 16; m++) begin
+      for (int c = 0; c < 4; c++) begin
+        for (int p = 0; p < 2; p++) begin
+          for (int w = 0; w < 5; w++) begin
+            if (source_negative && magnitude_select[m] && side_select[c] && template_select[p] && word_select[w]) begin
+              if (w < side_reach(m, c, p) / 16)
+                source_more = 1'b1;
+              for (int t = 0; t < 16; t++)
+                if (16 * w + 15 - t != 0 && 16 * w + 15 - t <= side_reach(m, c, p))
+                  valid[t] = 1'b1;
+            end
+          end
+        end
+      end
+    end
   end
 
   // Place each slot of the source word on the side line
   // Slot t of extension word c holds ref[-n] with n = 16c + 15 - t, read from
-  // side[min((n * inv + 256) >> 9, E)], which is raw position idx - 1.
+  // side[min((n * inv + 256) >> 9, E)], which is raw position idx - 1. The
+  // limit at E is applied while gathering, from the line's last sample.
+  // The position is a sum of constants selected by one-hot magnitude and word,
+  // which keeps the table two gates deep.
   always_comb begin
-    logic [6:0]  distance;
-    logic [11:0] index;
+    logic [6:0] distance;
     for (int t = 0; t < 16; t++) begin
       distance    = {source_word, 4'(15 - t)};
-      index       = side_index(source_magnitude, distance);
-      if (index > 12'(source_last_index))
-        index = 12'(source_last_index);
-      position[t] = 8'(index - 12'd1);
-      valid[t]    = (distance != 7'd0) && (distance <= source_reach);
+      position[t] = 12'd0;
+      for (int m = 0; m < 16; m++)
+        for (int w = 0; w < 5; w++)
+          if (magnitude_select[m] && word_select[w])
+            position[t] = position[t] | 12'((((16 * w + 15 - t) * INVERSE[m]) - 256) >>> 9);
       corner[t]   = distance == 7'd0;
     end
   end
@@ -186,12 +181,15 @@ module ciip_projection (
   // Gather the slots that fall in the current side word
   assign side_word   = vertical ? raw_left[160*window +: 160] : raw_above[160*window +: 160];
   assign main_corner = vertical ? corner_above : corner_left;
+  assign side_end    = vertical ? end_left : end_above;
   assign step        = active & raw_ready;
 
   always_comb begin
     for (int t = 0; t < 16; t++) begin
-      gathered[t]  = slot_corner[t] ? main_corner : side_word[10*slot_position[t][3:0] +: 10];
-      remaining[t] = slot_valid[t] & (slot_position[t][7:4] > window);
+      clamped[t]   = slot_position[t] >= 12'(last_index);
+      gathered[t]  = slot_corner[t] ? main_corner
+                   : clamped[t] ? side_end : side_word[10*slot_position[t][3:0] +: 10];
+      remaining[t] = slot_valid[t] & ~clamped[t] & (slot_position[t][11:4] > 8'(window));
     end
   end
 
@@ -201,7 +199,7 @@ module ciip_projection (
   always_ff @(posedge unit_clk) begin
     if (step) begin
       for (int t = 0; t < 16; t++) begin
-        if (slot_corner[t] || (slot_valid[t] && slot_position[t][7:4] == window))
+        if (slot_corner[t] || (slot_valid[t] && (clamped[t] || slot_position[t][11:4] == 8'(window))))
           extension[copy][word][t] <= gathered[t];
       end
     end
@@ -224,6 +222,7 @@ module ciip_projection (
         vertical      <= source_vertical;
         copy          <= source_copy;
         word          <= source_word;
+        last_index    <= source_last_index;
         last          <= ~source_more;
         window        <= position[(source_word == 3'd0) ? 14 : 15][7:4];
         slot_position <= position;
@@ -236,18 +235,16 @@ module ciip_projection (
           window <= window + 4'd1;
       end
 
-      if (load && source_more) begin
-        next_valid      <= 1'b1;
-        next_magnitude  <= source_magnitude;
-        next_negative   <= source_negative;
-        next_side_code  <= source_side_code;
-        next_template   <= source_template;
-        next_vertical   <= source_vertical;
-        next_copy       <= source_copy;
-        next_last_index <= source_last_index;
-        next_word       <= source_word + 3'd1;
-      end else if (job_start && (next_valid || !load)) begin
-        next_valid      <= 1'b1;
+      // A job arrives only while the next-word register is empty, so its
+      // fields load unconditionally and only the valid bit and the word
+      // depend on the placement of this cycle.
+      if (next_valid) begin
+        if (load) begin
+          next_valid <= source_more;
+          next_word  <= next_word + 3'd1;
+        end
+      end else if (job_start) begin
+        next_valid      <= ~load | source_more;
         next_magnitude  <= job_magnitude;
         next_negative   <= job_negative;
         next_side_code  <= job_side_code;
@@ -255,9 +252,7 @@ module ciip_projection (
         next_vertical   <= job_vertical;
         next_copy       <= job_copy;
         next_last_index <= job_last_index;
-        next_word       <= 3'd0;
-      end else if (load) begin
-        next_valid <= 1'b0;
+        next_word       <= {2'b00, load};
       end
     end
   end

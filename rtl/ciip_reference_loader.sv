@@ -27,6 +27,8 @@ module ciip_reference_loader (
   output logic [9:0]    corner_left,
   output logic [19:0]   above_start,
   output logic [19:0]   left_start,
+  output logic [9:0]    end_above,
+  output logic [9:0]    end_left,
   output logic [19:0]   top_right,
   output logic [19:0]   bottom_left,
   output logic [9:0]    dc_value
@@ -89,6 +91,7 @@ module ciip_reference_loader (
     .corner       (corner_above),
     .start        (above_start),
     .far_corner   (top_right),
+    .end_sample   (end_above),
     .sum          (above_sum)
   );
 
@@ -108,6 +111,7 @@ module ciip_reference_loader (
     .corner       (corner_left),
     .start        (left_start),
     .far_corner   (bottom_left),
+    .end_sample   (end_left),
     .sum          (left_sum)
   );
 
