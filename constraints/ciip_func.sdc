@@ -64,10 +64,10 @@ set_input_delay {*}$fabric -min 0 $ahb_inputs
 set_output_delay {*}$fabric -max 1250 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
-# Scan ports, chain 31 on the fabric clock
+# Scan ports, chain 47 on the fabric clock
 set core_scan_inputs {scan_en}
 set core_scan_outputs {}
-for {set chain 0} {$chain < 31} {incr chain} {
+for {set chain 0} {$chain < 47} {incr chain} {
   lappend core_scan_inputs "scan_in\[$chain\]"
   lappend core_scan_outputs "scan_out\[$chain\]"
 }
@@ -75,10 +75,10 @@ set_input_delay {*}$core -max 333 [get_ports $core_scan_inputs]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_inputs]
 set_output_delay {*}$core -max 333 [get_ports $core_scan_outputs]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_outputs]
-set_input_delay {*}$fabric -max 1250 [get_ports {scan_in[31]}]
-set_input_delay {*}$fabric -min 0 [get_ports {scan_in[31]}]
-set_output_delay {*}$fabric -max 1250 [get_ports {scan_out[31]}]
-set_output_delay {*}$fabric -min 0 [get_ports {scan_out[31]}]
+set_input_delay {*}$fabric -max 1250 [get_ports {scan_in[47]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[47]}]
+set_output_delay {*}$fabric -max 1250 [get_ports {scan_out[47]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[47]}]
 
 # Asynchronous core reset
 # rst_n enters through a two-flop synchronizer and also gates the stream handshakes

@@ -29,10 +29,10 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
-# Core ports and chains 0 to 30
+# Core ports and chains 0 to 46
 set core_inputs {inter_valid inter_data[*] cmd_valid cmd_data[*] nbr_valid nbr_data[*] pred_ready scan_en}
 set core_outputs {inter_ready cmd_ready nbr_ready pred_valid pred_data[*]}
-for {set chain 0} {$chain < 31} {incr chain} {
+for {set chain 0} {$chain < 47} {incr chain} {
   lappend core_inputs "scan_in\[$chain\]"
   lappend core_outputs "scan_out\[$chain\]"
 }
@@ -41,9 +41,9 @@ set_input_delay {*}$core -min 0 [get_ports $core_inputs]
 set_output_delay {*}$core -max 5000 [get_ports $core_outputs]
 set_output_delay {*}$core -min 0 [get_ports $core_outputs]
 
-# AHB-Lite and chain 31
-set fabric_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready scan_in[31]}]
-set fabric_outputs [get_ports {hreadyout hresp hrdata[*] scan_out[31]}]
+# AHB-Lite and chain 47
+set fabric_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready scan_in[47]}]
+set fabric_outputs [get_ports {hreadyout hresp hrdata[*] scan_out[47]}]
 set_input_delay {*}$fabric -max 5000 $fabric_inputs
 set_input_delay {*}$fabric -min 0 $fabric_inputs
 set_output_delay {*}$fabric -max 5000 $fabric_outputs

@@ -113,10 +113,10 @@ Sample ``i`` of a 160-bit word is bits ``[10i+9:10i]``.
      - Scan shift enable, 0 in functional operation
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 32, 32
+     - 48, 48
      - ``clk``, ``hclk``
      - south
-     - Scan chain ends. Chain 31 is on ``hclk``, the others on ``clk``.
+     - Scan chain ends. Chain 47 is on ``hclk``, the others on ``clk``.
 
 The prediction pins mirror the inter pins bit for bit. ``pred_data[n]``
 sits on the east edge at the same offset from the south edge as

@@ -122,7 +122,7 @@ Scan shift simulation
 models and the project's SRAM models in the simulator, without timing. It
 holds ``scan_en`` at 1 and runs both clocks at the 10 ns shift period. It
 first flushes every chain with zeros for 1000 cycles, so that each flop holds
-a known value, and then shifts a 64-bit pattern into each of the 32 chains.
+a known value, and then shifts a 64-bit pattern into each of the 48 chains.
 A chain's length is the delay at which its pattern leaves ``scan_out``.
 ASAP7's scan flop has only an inverted output, so the pattern may leave
 inverted, and the testbench accepts either polarity. The check fails when a
@@ -145,9 +145,9 @@ After release it reads ``ID``, writes and reads ``SCRATCH`` and ``CONFIG``,
 and reads ``STATUS`` and ``CU_DONE``.
 
 From the third ``clk`` edge on, the testbench samples ``cmd_ready``,
-``inter_ready``, ``nbr_ready``, ``pred_valid`` and ``scan_out[30:0]`` in the
+``inter_ready``, ``nbr_ready``, ``pred_valid`` and ``scan_out[46:0]`` in the
 middle of every core cycle. From the first ``hclk`` edge on, it samples
-``hreadyout``, ``hresp`` and ``scan_out[31]`` in the middle of every fabric
+``hreadyout``, ``hresp`` and ``scan_out[47]`` in the middle of every fabric
 cycle. These edges follow the reset behavior in the Tuskegee-CIIP interface
 document, section Resets. Any unknown bit in a sample counts, and a register
 access that answers ERROR or returns the wrong value fails the run.

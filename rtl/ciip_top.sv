@@ -27,8 +27,8 @@ module ciip_top (
   output logic         hresp,
   output logic [31:0]  hrdata,
   input  logic         scan_en,
-  input  logic [31:0]  scan_in,
-  output logic [31:0]  scan_out
+  input  logic [47:0]  scan_in,
+  output logic [47:0]  scan_out
 );
 
   localparam int LANES = 16;
@@ -90,14 +90,14 @@ module ciip_top (
   logic [479:0] window_data;
 
   // Scan chains are stitched in the layout
-  logic [31:0]  unused_scan_in;
+  logic [47:0]  unused_scan_in;
   logic [2:0]   unused_hsize;
   logic         unused_engine_busy;
 
   assign unused_scan_in     = scan_in;
   assign unused_hsize       = hsize;
   assign unused_engine_busy = engine_busy;
-  assign scan_out           = 32'd0;
+  assign scan_out           = 48'd0;
 
   // Core reset
   ciip_reset_sync u_reset_sync (

@@ -14,7 +14,7 @@ module tb_port_checker (
   input  logic         pred_valid,
   input  logic         pred_ready,
   input  logic [159:0] pred_data,
-  input  logic [31:0]  scan_out,
+  input  logic [47:0]  scan_out,
   input  logic         hreadyout,
   input  logic         hresp,
   output int           errors,

@@ -3,7 +3,7 @@ module scan_tb;
   timeunit 1ps;
   timeprecision 1ps;
 
-  localparam int CHAINS = 32;
+  localparam int CHAINS = 48;
   localparam int LENGTH_LIMIT = 450;
   localparam int DEPTH = 1000;
   localparam int PATTERN = 64;
@@ -36,8 +36,8 @@ module scan_tb;
   logic         hresp;
   logic [31:0]  hrdata;
   logic         scan_en = 1'b1;
-  logic [31:0]  scan_in = '0;
-  logic [31:0]  scan_out;
+  logic [47:0]  scan_in = '0;
+  logic [47:0]  scan_out;
 
   logic [PATTERN-1:0] pattern [CHAINS];
   logic [CHAINS-1:0] seen [PATTERN + DEPTH];

@@ -45,8 +45,8 @@ module xprop_tb;
   logic         hresp;
   logic [31:0]  hrdata;
   logic         scan_en = 1'b0;
-  logic [31:0]  scan_in = '0;
-  logic [31:0]  scan_out;
+  logic [47:0]  scan_in = '0;
+  logic [47:0]  scan_out;
 
   int unknown_samples = 0;
   int access_errors = 0;
@@ -87,8 +87,8 @@ module xprop_tb;
       if ($isunknown({cmd_ready, inter_ready, nbr_ready, pred_valid}))
         unknown($sformatf("core handshake unknown: cmd_ready %b inter_ready %b nbr_ready %b pred_valid %b",
                        cmd_ready, inter_ready, nbr_ready, pred_valid));
-      if ($isunknown(scan_out[30:0]))
-        unknown($sformatf("scan_out[30:0] unknown: %b", scan_out[30:0]));
+      if ($isunknown(scan_out[46:0]))
+        unknown($sformatf("scan_out[46:0] unknown: %b", scan_out[46:0]));
     end
   end
 
@@ -98,8 +98,8 @@ module xprop_tb;
       fabric_samples++;
       if ($isunknown({hreadyout, hresp}))
         unknown($sformatf("AHB response unknown: hreadyout %b hresp %b", hreadyout, hresp));
-      if ($isunknown(scan_out[31]))
-        unknown($sformatf("scan_out[31] unknown: %b", scan_out[31]));
+      if ($isunknown(scan_out[47]))
+        unknown($sformatf("scan_out[47] unknown: %b", scan_out[47]));
     end
   end
 
