@@ -75,8 +75,8 @@ module ciip_tb;
   logic         hresp;
   logic [31:0]  hrdata;
   logic         scan_en = 1'b0;
-  logic [31:0]  scan_in = '0;
-  logic [31:0]  scan_out;
+  logic [47:0]  scan_in = '0;
+  logic [47:0]  scan_out;
 
   ciip_top dut (
     .clk         (clk),
@@ -849,6 +849,15 @@ module ciip_tb;
     check_cu_done_range("CU_DONE after hresetn");
 
     wait_pred(pred_offset[4] + 1);
+    fabric_reset("streams running, bus idle");
+    begin
+      logic [31:0] data;
+      u_ahb.release_then_read(ID, data);
+      if (data !== ID_VALUE)
+        fail($sformatf("ID read in the first cycle after hresetn returned 0x%08h", data));
+      $display("[%0d] hresetn high, read in its first cycle", cycle);
+    end
+    u_ahb.check(SCRATCH, 32'd0, "SCRATCH after hresetn");
     fabric_reset("streams running, bus idle");
     fabric_release(32'h600dd00d);
     wait_pred(pred_offset[cu_count]);

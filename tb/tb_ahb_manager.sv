@@ -215,6 +215,23 @@ module tb_ahb_manager (
       fail($sformatf("read 0x%03h after a write got an ERROR response", read_addr));
   endtask
 
+  // A read in the first cycle after hresetn rises
+  task automatic release_then_read(input logic [11:0] addr, output logic [31:0] data);
+    logic error;
+    logic abandoned;
+    int waits;
+    @(posedge hclk);
+    hresetn <= #DRIVE 1'b1;
+    address(1'b0, addr, WORD, NONSEQ, 1'b1);
+    @(posedge hclk);
+    while (hready !== 1'b1)
+      @(posedge hclk);
+    no_address();
+    finish(data, error, abandoned, waits, $sformatf("read 0x%03h in the first cycle after hresetn", addr));
+    if (error)
+      fail($sformatf("read 0x%03h in the first cycle after hresetn got an ERROR response", addr));
+  endtask
+
   // An address phase that the subordinate must not take
   task automatic not_taken(input logic [11:0] addr, input logic [31:0] data, input logic [1:0] trans,
                            input logic select);
