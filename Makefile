@@ -6,8 +6,11 @@ NPROC ?= 8
 .PHONY: all test
 all: test
 
+test: ci
+
 include tools/simulator.mk
 include tools/implementation.mk
 include mk/model.mk
-include mk/sim.mk
 include mk/flow.mk
+include mk/checks.mk
+include mk/ci.mk
