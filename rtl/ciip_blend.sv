@@ -12,8 +12,10 @@ module ciip_blend #(
   input  logic [TAG_WIDTH-1:0] block_tag,
   input  logic [159:0]         block,
 
-  input  logic [5:0]           fusion_weight,
-  input  logic [2:0]           blend_weight,
+  input  logic [3:0][5:0]      fusion_weight,
+  input  logic [3:0][6:0]      second_weight,
+  input  logic [3:0][2:0]      blend_weight,
+  input  logic [3:0][3:0]      inter_weight,
   input  logic [479:0]         window_data,
 
   output logic                 tile_valid,
@@ -25,16 +27,13 @@ module ciip_blend #(
   localparam logic [1:0] PASS_SECOND = 2'd2;
 
   logic                 unit_clk;
-  logic [159:0]         first;
+  logic [15:0]          first [16];
   logic [159:0]         intra;
   logic [159:0]         intra_q;
+  logic [159:0]         inter_q;
   logic                 intra_valid;
-  logic [1:0]           slot_q;
   logic [TAG_WIDTH-1:0] tag_q;
-  logic [159:0]         inter;
   logic [159:0]         blended;
-  logic [6:0]           second_weight;
-  logic [3:0]           inter_weight;
 
   ciip_clock_gate u_clock_gate (
     .clk         (clk),
@@ -43,23 +42,23 @@ module ciip_blend #(
     .gated_clk   (unit_clk)
   );
 
-  // Fuse the two passes of a tile
-  assign second_weight = 7'd64 - {1'b0, fusion_weight};
+  // Weigh the first pass of a fused pair as it arrives
+  always_ff @(posedge unit_clk) begin
+    if (block_valid && block_pass == PASS_FIRST)
+      for (int s = 0; s < 16; s++)
+        first[s] <= 16'(fusion_weight[s/4]) * 16'(block[10*s +: 10]) + 16'd32;
+  end
 
+  // Fuse with the second pass, (w1 * P1 + w2 * P2 + 32) >> 6
   always_comb begin
     for (int s = 0; s < 16; s++) begin
       logic [16:0] weighted;
-      weighted = 17'(fusion_weight) * 17'(first[10*s +: 10])
-               + 17'(second_weight) * 17'(block[10*s +: 10]) + 17'd32;
+      weighted = 17'(first[s]) + 17'(second_weight[s/4]) * 17'(block[10*s +: 10]);
       intra[10*s +: 10] = (block_pass == PASS_SECOND) ? weighted[15:6] : block[10*s +: 10];
     end
   end
 
-  always_ff @(posedge unit_clk) begin
-    if (block_valid && block_pass == PASS_FIRST)
-      first <= block;
-  end
-
+  // Take the inter tile from its window word in the same cycle
   always_ff @(posedge unit_clk) begin
     if (core_reset)
       intra_valid <= 1'b0;
@@ -67,20 +66,17 @@ module ciip_blend #(
       intra_valid <= block_valid & (block_pass != PASS_FIRST);
     if (block_valid) begin
       intra_q <= intra;
-      slot_q  <= block_slot;
+      inter_q <= window_data[160*block_slot +: 160];
       tag_q   <= block_tag;
     end
   end
 
   // Blend with the inter tile
-  assign inter        = window_data[160*slot_q +: 160];
-  assign inter_weight = 4'd8 - {1'b0, blend_weight};
-
   always_comb begin
     for (int s = 0; s < 16; s++) begin
       logic [13:0] mixed;
-      mixed = 14'(blend_weight) * 14'(intra_q[10*s +: 10])
-            + 14'(inter_weight) * 14'(inter[10*s +: 10]) + 14'd4;
+      mixed = 14'(blend_weight[s/4]) * 14'(intra_q[10*s +: 10])
+            + 14'(inter_weight[s/4]) * 14'(inter_q[10*s +: 10]) + 14'd4;
       blended[10*s +: 10] = mixed[12:3];
     end
   end

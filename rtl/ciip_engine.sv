@@ -177,9 +177,12 @@ module ciip_engine #(
   logic [9:0]   block_bottom_left;
   logic [9:0]   block_dc_value;
   logic [19:0]  block_corner;
-  logic [17:0]  even_select;
-  logic [18:0]  odd_select;
-  logic         window_swap;
+  logic [1:0]   word_source;
+  logic         word_left;
+  logic         word_copy;
+  logic [4:0]   word_index;
+  logic [4:0]   above_word;
+  logic [4:0]   left_word;
   logic [3:0]   window_shift;
   logic [159:0] first_word;
   logic [159:0] second_word;
@@ -200,9 +203,8 @@ module ciip_engine #(
   logic [5:0]   inter_addr_fetch;
   logic [7:0]   window_addr_geometry;
   logic [7:0]   window_addr_fetch;
-  logic [7:0]   window_addr_taps;
   logic         release_pending;
-  logic         tile_pass_taps;
+  logic         tile_pass_fetch;
 
   // costs and weights
   logic         intra_satd_valid;
@@ -218,8 +220,10 @@ module ciip_engine #(
   logic         decision_valid;
   logic         fused;
   logic         inter_done;
-  logic [5:0]   fusion_weight;
-  logic [2:0]   blend_weight;
+  logic [3:0][5:0] fusion_weight;
+  logic [3:0][6:0] second_weight;
+  logic [3:0][2:0] blend_weight;
+  logic [3:0][3:0] inter_weight;
   logic         blend_valid;
 
   // blend and output
@@ -442,9 +446,12 @@ module ciip_engine #(
     .bottom_left         (block_bottom_left),
     .dc_value            (block_dc_value),
     .corner              (block_corner),
-    .even_select         (even_select),
-    .odd_select          (odd_select),
-    .window_swap         (window_swap),
+    .word_source         (word_source),
+    .word_left           (word_left),
+    .word_copy           (word_copy),
+    .word_index          (word_index),
+    .above_word          (above_word),
+    .left_word           (left_word),
     .window_shift        (window_shift)
   );
 
@@ -454,9 +461,12 @@ module ciip_engine #(
     .core_reset   (core_reset),
     .scan_en      (scan_en),
     .block_valid  (block_valid),
-    .even_select  (even_select),
-    .odd_select   (odd_select),
-    .window_swap  (window_swap),
+    .word_source  (word_source),
+    .word_left    (word_left),
+    .word_copy    (word_copy),
+    .word_index   (word_index),
+    .above_word   (above_word),
+    .left_word    (left_word),
     .window_shift (window_shift),
     .raw_above    (raw_above),
     .raw_left     (raw_left),
@@ -548,7 +558,6 @@ module ciip_engine #(
     inter_addr_fetch     <= inter_addr_geometry;
     window_addr_geometry <= issue_window_addr;
     window_addr_fetch    <= window_addr_geometry;
-    window_addr_taps     <= window_addr_fetch;
   end
 
   // Read the template stores two cycles ahead of the lane results
@@ -565,8 +574,8 @@ module ciip_engine #(
     inter_tmpl_addr <= inter_addr_fetch;
   end
 
-  // Read the inter tile two cycles ahead of its blend
-  assign tile_pass_taps = (tag_taps.pass_class != CLASS_TEMPLATE) & (tag_taps.pass_class != CLASS_INTER);
+  // Read the inter tile two cycles ahead of the lane result of its last pass
+  assign tile_pass_fetch = (tag_fetch.pass_class != CLASS_TEMPLATE) & (tag_fetch.pass_class != CLASS_INTER);
 
   always_ff @(posedge tag_clk) begin
     if (core_reset) begin
@@ -574,12 +583,12 @@ module ciip_engine #(
       release_pending <= 1'b0;
       inter_release   <= 1'b0;
     end else begin
-      window_read     <= tag_taps.valid & tag_taps.last_half & tile_pass_taps & (tag_taps.pass != PASS_FIRST);
-      release_pending <= tag_taps.valid & tag_taps.last_half & tile_pass_taps & tag_taps.cu_last
-                       & (tag_taps.pass != PASS_FIRST);
+      window_read     <= tag_fetch.valid & tag_fetch.last_half & tile_pass_fetch & (tag_fetch.pass != PASS_FIRST);
+      release_pending <= tag_fetch.valid & tag_fetch.last_half & tile_pass_fetch & tag_fetch.cu_last
+                       & (tag_fetch.pass != PASS_FIRST);
       inter_release   <= release_pending;
     end
-    window_addr <= window_addr_taps;
+    window_addr <= window_addr_fetch;
   end
 
   // Template SATD of the intra modes
@@ -635,7 +644,9 @@ module ciip_engine #(
     .fused             (fused),
     .inter_done        (inter_done),
     .fusion_weight     (fusion_weight),
+    .second_weight     (second_weight),
     .blend_weight      (blend_weight),
+    .inter_weight      (inter_weight),
     .blend_valid       (blend_valid)
   );
 
@@ -652,7 +663,9 @@ module ciip_engine #(
                      tag_result.cu_last}),
     .block         (lane_result),
     .fusion_weight (fusion_weight),
+    .second_weight (second_weight),
     .blend_weight  (blend_weight),
+    .inter_weight  (inter_weight),
     .window_data   (window_data),
     .tile_valid    (tile_valid),
     .tile_tag      (tile_tag),

@@ -50,9 +50,12 @@ module ciip_geometry #(
   output logic [9:0]  bottom_left,
   output logic [9:0]  dc_value,
   output logic [19:0] corner,
-  output logic [17:0] even_select,
-  output logic [18:0] odd_select,
-  output logic        window_swap,
+  output logic [1:0]  word_source,
+  output logic        word_left,
+  output logic        word_copy,
+  output logic [4:0]  word_index,
+  output logic [4:0]  above_word,
+  output logic [4:0]  left_word,
   output logic [3:0]  window_shift
 );
 
@@ -65,16 +68,10 @@ module ciip_geometry #(
   logic signed [8:0]  integer_part [8];
   logic [2:0]         last_step;
   logic signed [8:0]  base;
-  logic signed [8:0]  start;
-  logic signed [4:0]  first_word;
-  logic signed [4:0]  even_word_index;
-  logic signed [4:0]  odd_word_index;
+  logic signed [13:0] anchor [4];
+  logic signed [13:0] start;
   logic [23:0]        offsets_next;
   logic [39:0]        fractions_next;
-  logic [17:0]        even_next;
-  logic [18:0]        odd_next;
-  logic [4:0]         above_word;
-  logic [4:0]         left_word;
 
   ciip_clock_gate u_clock_gate (
     .clk         (clk),
@@ -92,56 +89,29 @@ module ciip_geometry #(
   end
 
   // Anchor the window at the lowest reference index of the pass
+  // Each candidate anchor is one product and sum, 32 * (i0 - 1) + (j0 + 1 + d) * a,
+  // and the sign of the angle picks the first or the last row of the pass.
   assign last_step = issue_shape ? 3'd3 : (issue_swap ? 3'd7 : 3'd1);
   assign base      = issue_angle[6] ? integer_part[last_step] : integer_part[0];
-  assign start     = $signed({2'b00, issue_i0}) + base - 9'sd1;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++)
+      anchor[k] = $signed({7'd0, issue_j0} + 14'd1 + 14'((1 << k) - 1)) * $signed(issue_angle)
+                + $signed({2'd0, issue_i0, 5'd0}) - 14'sd32;
+    if (!issue_angle[6])
+      start = anchor[0];
+    else if (issue_shape)
+      start = anchor[2];
+    else if (issue_swap)
+      start = anchor[3];
+    else
+      start = anchor[1];
+  end
 
   always_comb begin
     for (int d = 0; d < 8; d++) begin
       offsets_next[3*d +: 3]   = 3'(integer_part[d] - base);
       fractions_next[5*d +: 5] = projection[d][4:0];
-    end
-  end
-
-  // Pick the two words that hold the window
-  // Even and odd virtual words come from separate source sets. Virtual word k
-  // is word k of the main line for k >= 0 and word -k-1 of the projected
-  // extension otherwise.
-  assign first_word      = 5'(start >>> 4);
-  assign even_word_index = first_word[0] ? first_word + 5'sd1 : first_word;
-  assign odd_word_index  = first_word[0] ? first_word : first_word + 5'sd1;
-  assign above_word      = {4'd0, issue_plane} * 5'd3 + {2'b00, issue_x0[6:4]};
-  assign left_word       = {4'd0, issue_plane} * 5'd3 + {2'b00, issue_y0[6:4]};
-
-  always_comb begin
-    even_next = 18'd0;
-    odd_next  = 19'd0;
-    if (issue_kind == KIND_PLANAR_TILE) begin
-      even_next[above_word] = 1'b1;
-      odd_next[left_word]   = 1'b1;
-    end else if (issue_kind != KIND_DC) begin
-      if (!even_word_index[4]) begin
-        if (issue_main_left)
-          even_next[9 + even_word_index[3:1]] = 1'b1;
-        else
-          even_next[{1'b0, even_word_index[3:0]}] = 1'b1;
-      end else begin
-        even_next[5'd14 + {3'd0, issue_copy, even_word_index == -5'sd4}] = 1'b1;
-      end
-      if (!odd_word_index[4]) begin
-        if (odd_word_index == 5'sd9)
-          odd_next = 19'd0;
-        else if (issue_main_left)
-          odd_next[{1'b0, odd_word_index[3:0]}] = 1'b1;
-        else
-          odd_next[9 + odd_word_index[3:1]] = 1'b1;
-      end else begin
-        case (odd_word_index)
-          -5'sd1:  odd_next[issue_copy ? 16 : 13] = 1'b1;
-          -5'sd3:  odd_next[issue_copy ? 17 : 14] = 1'b1;
-          default: odd_next[issue_copy ? 18 : 15] = 1'b1;
-        endcase
-      end
     end
   end
 
@@ -173,10 +143,13 @@ module ciip_geometry #(
       bottom_left   <= issue_plane ? loader_bottom_left[19:10] : loader_bottom_left[9:0];
       dc_value      <= loader_dc;
       corner        <= issue_template_left ? loader_above_start : loader_left_start;
-      even_select   <= even_next;
-      odd_select    <= odd_next;
-      window_swap   <= (issue_kind == KIND_PLANAR_TILE) ? 1'b0 : first_word[0];
-      window_shift  <= start[3:0];
+      word_source   <= (issue_kind == KIND_PLANAR_TILE) ? 2'd2 : (issue_kind == KIND_DC) ? 2'd0 : 2'd1;
+      word_left     <= issue_main_left;
+      word_copy     <= issue_copy;
+      word_index    <= 5'(start >>> 9);
+      above_word    <= {4'd0, issue_plane} * 5'd3 + {2'b00, issue_x0[6:4]};
+      left_word     <= {4'd0, issue_plane} * 5'd3 + {2'b00, issue_y0[6:4]};
+      window_shift  <= start[8:5];
       if (issue_kind == KIND_PLANAR_TILE || issue_kind == KIND_PLANAR_BLOCK)
         shift <= ((issue_log_width > issue_log_height) ? issue_log_width : issue_log_height) + 4'd1;
       else

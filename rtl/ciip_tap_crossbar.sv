@@ -5,9 +5,12 @@ module ciip_tap_crossbar (
   input  logic          scan_en,
 
   input  logic          block_valid,
-  input  logic [17:0]   even_select,
-  input  logic [18:0]   odd_select,
-  input  logic          window_swap,
+  input  logic [1:0]    word_source,
+  input  logic          word_left,
+  input  logic          word_copy,
+  input  logic [4:0]    word_index,
+  input  logic [4:0]    above_word,
+  input  logic [4:0]    left_word,
   input  logic [3:0]    window_shift,
 
   input  logic [1439:0] raw_above,
@@ -25,6 +28,11 @@ module ciip_tap_crossbar (
   logic [159:0] odd_source [19];
   logic [159:0] even_next;
   logic [159:0] odd_next;
+  logic [17:0]  even_select;
+  logic [18:0]  odd_select;
+  logic signed [4:0] even_index;
+  logic signed [4:0] odd_index;
+  logic         window_swap;
   logic [3:0]   shift_q [12];
   logic [319:0] pair;
 
@@ -55,6 +63,46 @@ module ciip_tap_crossbar (
     odd_source[16]  = extension_b[0 +: 160];
     odd_source[17]  = extension_b[320 +: 160];
     odd_source[18]  = extension_b[640 +: 160];
+  end
+
+  // Decode the two words of the window into bank selects
+  // Even and odd virtual words come from separate source sets. Virtual word k
+  // is word k of the main line for k >= 0 and word -k-1 of the projected
+  // extension otherwise. A planar tile takes one above and one left word.
+  assign window_swap = (word_source == 2'd1) & word_index[0];
+  assign even_index  = word_index[0] ? word_index + 5'sd1 : word_index;
+  assign odd_index   = word_index[0] ? word_index : word_index + 5'sd1;
+
+  always_comb begin
+    even_select = 18'd0;
+    odd_select  = 19'd0;
+    if (word_source == 2'd2) begin
+      even_select[above_word] = 1'b1;
+      odd_select[left_word]   = 1'b1;
+    end else if (word_source == 2'd1) begin
+      if (!even_index[4]) begin
+        if (word_left)
+          even_select[9 + even_index[3:1]] = 1'b1;
+        else
+          even_select[{1'b0, even_index[3:0]}] = 1'b1;
+      end else begin
+        even_select[5'd14 + {3'd0, word_copy, even_index == -5'sd4}] = 1'b1;
+      end
+      if (!odd_index[4]) begin
+        if (odd_index == 5'sd9)
+          odd_select = 19'd0;
+        else if (word_left)
+          odd_select[{1'b0, odd_index[3:0]}] = 1'b1;
+        else
+          odd_select[9 + odd_index[3:1]] = 1'b1;
+      end else begin
+        case (odd_index)
+          -5'sd1:  odd_select[word_copy ? 16 : 13] = 1'b1;
+          -5'sd3:  odd_select[word_copy ? 17 : 14] = 1'b1;
+          default: odd_select[word_copy ? 18 : 15] = 1'b1;
+        endcase
+      end
+    end
   end
 
   // Select one word of each bank with one-hot selects

@@ -26,8 +26,10 @@ module ciip_weight (
   output logic        decision_valid,
   output logic        fused,
   output logic        inter_done,
-  output logic [5:0]  fusion_weight,
-  output logic [2:0]  blend_weight,
+  output logic [3:0][5:0] fusion_weight,
+  output logic [3:0][6:0] second_weight,
+  output logic [3:0][2:0] blend_weight,
+  output logic [3:0][3:0] inter_weight,
   output logic        blend_valid
 );
 
@@ -215,15 +217,20 @@ module ciip_weight (
     end
   end
 
+  // Copy each weight once per group of four samples of the blend
   always_ff @(posedge clk) begin
-    if (stage_3)
-      fusion_weight <= 6'd32 + {2'd0, quotient};
+    if (stage_3) begin
+      for (int g = 0; g < 4; g++) begin
+        fusion_weight[g] <= 6'd32 + {2'd0, quotient};
+        second_weight[g] <= 7'd32 - {3'd0, quotient};
+      end
+    end
   end
 
   // Intra cost of the fused pair, c2 + (w1 * (c1 - c2) + 32) >> 6
   always_ff @(posedge clk) begin
     if (stage_4)
-      gap_product <= $signed({1'b0, fusion_weight}) * cost_gap;
+      gap_product <= $signed({1'b0, fusion_weight[0]}) * cost_gap;
   end
 
   always_ff @(posedge clk) begin
@@ -257,12 +264,18 @@ module ciip_weight (
 
   always_ff @(posedge clk) begin
     if (stage_7) begin
-      if (cfg_w_force != 3'd0)
-        blend_weight <= cfg_w_force;
-      else if (intra_multiple[0] == 25'd0 && inter_multiple[5] == 25'd0)
-        blend_weight <= 3'd4;
-      else
-        blend_weight <= 3'd1 + threshold_count;
+      for (int g = 0; g < 4; g++) begin
+        if (cfg_w_force != 3'd0) begin
+          blend_weight[g] <= cfg_w_force;
+          inter_weight[g] <= 4'd8 - {1'b0, cfg_w_force};
+        end else if (intra_multiple[0] == 25'd0 && inter_multiple[5] == 25'd0) begin
+          blend_weight[g] <= 3'd4;
+          inter_weight[g] <= 4'd4;
+        end else begin
+          blend_weight[g] <= 3'd1 + threshold_count;
+          inter_weight[g] <= 4'd7 - {1'b0, threshold_count};
+        end
+      end
     end
   end
 
