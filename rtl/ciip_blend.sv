@@ -37,7 +37,7 @@ module ciip_blend #(
 
   ciip_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (core_reset | block_valid | intra_valid | tile_valid),
+    .enable      (core_reset | block_valid | intra_valid),
     .test_enable (scan_en),
     .gated_clk   (unit_clk)
   );
@@ -81,15 +81,9 @@ module ciip_blend #(
     end
   end
 
-  always_ff @(posedge unit_clk) begin
-    if (core_reset)
-      tile_valid <= 1'b0;
-    else
-      tile_valid <= intra_valid;
-    if (intra_valid) begin
-      tile     <= blended;
-      tile_tag <= tag_q;
-    end
-  end
+  // The output stage registers the blended tile in its queue or buffers
+  assign tile_valid = intra_valid;
+  assign tile_tag   = tag_q;
+  assign tile       = blended;
 
 endmodule
