@@ -68,7 +68,6 @@ module ciip_geometry #(
   logic signed [8:0]  integer_part [8];
   logic [2:0]         last_step;
   logic signed [8:0]  base;
-  logic signed [13:0] anchor [4];
   logic signed [13:0] start;
   logic [23:0]        offsets_next;
   logic [39:0]        fractions_next;
@@ -94,18 +93,22 @@ module ciip_geometry #(
   assign last_step = issue_shape ? 3'd3 : (issue_swap ? 3'd7 : 3'd1);
   assign base      = issue_angle[6] ? integer_part[last_step] : integer_part[0];
 
+  // The first or last row is j0 + 1 + d with d in 0, 1, 3 and 7, so its
+  // product is j0 * a plus a shifted by 0 to 3 bits, all in one sum.
   always_comb begin
-    for (int k = 0; k < 4; k++)
-      anchor[k] = $signed({7'd0, issue_j0} + 14'd1 + 14'((1 << k) - 1)) * $signed(issue_angle)
-                + $signed({2'd0, issue_i0, 5'd0}) - 14'sd32;
+    logic [1:0]         step_shift;
+    logic signed [13:0] step_product;
     if (!issue_angle[6])
-      start = anchor[0];
+      step_shift = 2'd0;
     else if (issue_shape)
-      start = anchor[2];
+      step_shift = 2'd2;
     else if (issue_swap)
-      start = anchor[3];
+      step_shift = 2'd3;
     else
-      start = anchor[1];
+      step_shift = 2'd1;
+    step_product = 14'($signed(issue_angle)) <<< step_shift;
+    start = $signed({7'd0, issue_j0}) * $signed(issue_angle) + step_product
+          + $signed({2'd0, issue_i0, 5'd0}) - 14'sd32;
   end
 
   always_comb begin

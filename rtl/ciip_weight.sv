@@ -57,6 +57,8 @@ module ciip_weight (
   logic        stage_5;
   logic        stage_6;
   logic        stage_7;
+  logic        stage_8;
+  logic [10:0] above_multiple;
   logic [20:0] pair_sum;
   logic signed [20:0] cost_gap;
   logic signed [27:0] remainder;
@@ -154,6 +156,7 @@ module ciip_weight (
       stage_5        <= 1'b0;
       stage_6        <= 1'b0;
       stage_7        <= 1'b0;
+      stage_8        <= 1'b0;
     end else begin
       if (finish)
         best_valid <= 1'b1;
@@ -164,9 +167,10 @@ module ciip_weight (
       stage_5 <= stage_4;
       stage_6 <= stage_5;
       stage_7 <= stage_6;
+      stage_8 <= stage_7;
       if (stage_1)
         decision_valid <= 1'b1;
-      if (stage_7)
+      if (stage_8)
         blend_valid <= 1'b1;
     end
   end
@@ -194,32 +198,39 @@ module ciip_weight (
     end
   end
 
-  // Count the multiples of the divisor under the remainder, w1 = 32 + count
+  // Compare the remainder with the multiples of the divisor, w1 = 32 + count
   always_comb begin
     quotient = 4'd0;
-    for (int k = 1; k <= 11; k++) begin
-      logic [27:0] multiple;
-      case (k)
-        1:       multiple = 28'(pair_multiple[0]);
-        2:       multiple = {2'd0, pair_multiple[0], 1'b0};
-        3:       multiple = 28'(pair_multiple[1]);
-        4:       multiple = {1'd0, pair_multiple[0], 2'b0};
-        5:       multiple = 28'(pair_multiple[2]);
-        6:       multiple = {2'd0, pair_multiple[1], 1'b0};
-        7:       multiple = 28'(pair_multiple[3]);
-        8:       multiple = {pair_multiple[0], 3'b0};
-        9:       multiple = 28'(pair_multiple[4]);
-        10:      multiple = {2'd0, pair_multiple[2], 1'b0};
-        default: multiple = 28'(pair_multiple[5]);
-      endcase
-      if (!remainder[27] && remainder[26:0] >= multiple[26:0])
+    for (int k = 0; k < 11; k++)
+      if (above_multiple[k])
         quotient = quotient + 4'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_3) begin
+      for (int k = 1; k <= 11; k++) begin
+        logic [27:0] multiple;
+        case (k)
+          1:       multiple = 28'(pair_multiple[0]);
+          2:       multiple = {2'd0, pair_multiple[0], 1'b0};
+          3:       multiple = 28'(pair_multiple[1]);
+          4:       multiple = {1'd0, pair_multiple[0], 2'b0};
+          5:       multiple = 28'(pair_multiple[2]);
+          6:       multiple = {2'd0, pair_multiple[1], 1'b0};
+          7:       multiple = 28'(pair_multiple[3]);
+          8:       multiple = {pair_multiple[0], 3'b0};
+          9:       multiple = 28'(pair_multiple[4]);
+          10:      multiple = {2'd0, pair_multiple[2], 1'b0};
+          default: multiple = 28'(pair_multiple[5]);
+        endcase
+        above_multiple[k-1] <= !remainder[27] && remainder[26:0] >= multiple[26:0];
+      end
     end
   end
 
   // Copy each weight once per group of four samples of the blend
   always_ff @(posedge clk) begin
-    if (stage_3) begin
+    if (stage_4) begin
       for (int g = 0; g < 4; g++) begin
         fusion_weight[g] <= 6'd32 + {2'd0, quotient};
         second_weight[g] <= 7'd32 - {3'd0, quotient};
@@ -229,12 +240,12 @@ module ciip_weight (
 
   // Intra cost of the fused pair, c2 + (w1 * (c1 - c2) + 32) >> 6
   always_ff @(posedge clk) begin
-    if (stage_4)
+    if (stage_5)
       gap_product <= $signed({1'b0, fusion_weight[0]}) * cost_gap;
   end
 
   always_ff @(posedge clk) begin
-    if (stage_5) begin
+    if (stage_6) begin
       if (fused)
         cost_intra <= second_cost + 20'(gap_product >>> 6) + {19'd0, gap_product[5]};
       else
@@ -244,7 +255,7 @@ module ciip_weight (
 
   // Scale the intra cost, (2k + 1) * cost_intra for k = 1..6
   always_ff @(posedge clk) begin
-    if (stage_6) begin
+    if (stage_7) begin
       intra_multiple[0] <= 25'(cost_intra) * 25'd3;
       intra_multiple[1] <= 25'(cost_intra) * 25'd5;
       intra_multiple[2] <= 25'(cost_intra) * 25'd7;
@@ -263,7 +274,7 @@ module ciip_weight (
   end
 
   always_ff @(posedge clk) begin
-    if (stage_7) begin
+    if (stage_8) begin
       for (int g = 0; g < 4; g++) begin
         if (cfg_w_force != 3'd0) begin
           blend_weight[g] <= cfg_w_force;
