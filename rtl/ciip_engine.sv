@@ -168,8 +168,8 @@ module ciip_engine #(
   logic [LANES/4-1:0][6:0]  group_origin_x;
   logic [LANES/4-1:0][6:0]  group_origin_y;
   logic         block_template_left;
-  logic [6:0]   block_origin_x;
-  logic [6:0]   block_origin_y;
+  logic [1:0]   block_quarter_x;
+  logic [1:0]   block_quarter_y;
   logic [2:0]   block_log_width;
   logic [2:0]   block_log_height;
   logic [3:0]   block_shift;
@@ -187,7 +187,6 @@ module ciip_engine #(
   logic [159:0] first_word;
   logic [159:0] second_word;
   logic [119:0] window;
-  logic         lane_valid;
   logic [159:0] lane_result;
 
   // pass tags by stage
@@ -216,7 +215,6 @@ module ciip_engine #(
   logic         best_valid;
   logic [6:0]   best_mode;
   logic [6:0]   second_mode;
-  logic         second_valid;
   logic         decision_valid;
   logic         fused;
   logic         inter_done;
@@ -224,7 +222,6 @@ module ciip_engine #(
   logic [3:0][6:0] second_weight;
   logic [3:0][2:0] blend_weight;
   logic [3:0][3:0] inter_weight;
-  logic         blend_valid;
 
   // blend and output
   logic         tile_valid;
@@ -437,8 +434,8 @@ module ciip_engine #(
     .group_origin_x      (group_origin_x),
     .group_origin_y      (group_origin_y),
     .template_left       (block_template_left),
-    .origin_x            (block_origin_x),
-    .origin_y            (block_origin_y),
+    .quarter_x           (block_quarter_x),
+    .quarter_y           (block_quarter_y),
     .log_width           (block_log_width),
     .log_height          (block_log_height),
     .shift               (block_shift),
@@ -494,8 +491,8 @@ module ciip_engine #(
     .group_origin_x      (group_origin_x),
     .group_origin_y      (group_origin_y),
     .template_left       (block_template_left),
-    .origin_x            (block_origin_x),
-    .origin_y            (block_origin_y),
+    .quarter_x           (block_quarter_x),
+    .quarter_y           (block_quarter_y),
     .log_width           (block_log_width),
     .log_height          (block_log_height),
     .shift               (block_shift),
@@ -506,7 +503,6 @@ module ciip_engine #(
     .window              (window),
     .first_word          (first_word),
     .second_word         (second_word),
-    .result_valid        (lane_valid),
     .result              (lane_result)
   );
 
@@ -639,15 +635,13 @@ module ciip_engine #(
     .best_valid        (best_valid),
     .best_mode         (best_mode),
     .second_mode       (second_mode),
-    .second_valid      (second_valid),
     .decision_valid    (decision_valid),
     .fused             (fused),
     .inter_done        (inter_done),
     .fusion_weight     (fusion_weight),
     .second_weight     (second_weight),
     .blend_weight      (blend_weight),
-    .inter_weight      (inter_weight),
-    .blend_valid       (blend_valid)
+    .inter_weight      (inter_weight)
   );
 
   // Fusion and blend

@@ -41,8 +41,8 @@ module ciip_geometry #(
   output logic [GROUPS-1:0][6:0]  group_origin_x,
   output logic [GROUPS-1:0][6:0]  group_origin_y,
   output logic        template_left,
-  output logic [6:0]  origin_x,
-  output logic [6:0]  origin_y,
+  output logic [1:0]  quarter_x,
+  output logic [1:0]  quarter_y,
   output logic [2:0]  log_width,
   output logic [2:0]  log_height,
   output logic [3:0]  shift,
@@ -138,8 +138,8 @@ module ciip_geometry #(
         group_origin_x[g]      <= issue_x0;
         group_origin_y[g]      <= issue_y0;
       end
-      origin_x      <= issue_x0;
-      origin_y      <= issue_y0;
+      quarter_x     <= issue_x0[3:2];
+      quarter_y     <= issue_y0[3:2];
       log_width     <= issue_log_width;
       log_height    <= issue_log_height;
       top_right     <= issue_plane ? loader_top_right[19:10] : loader_top_right[9:0];
@@ -154,7 +154,7 @@ module ciip_geometry #(
       left_word     <= {4'd0, issue_plane} * 5'd3 + {2'b00, issue_y0[6:4]};
       window_shift  <= start[8:5];
       if (issue_kind == KIND_PLANAR_TILE || issue_kind == KIND_PLANAR_BLOCK)
-        shift <= ((issue_log_width > issue_log_height) ? issue_log_width : issue_log_height) + 4'd1;
+        shift <= {1'b0, (issue_log_width > issue_log_height) ? issue_log_width : issue_log_height} + 4'd1;
       else
         shift <= 4'd6;
     end

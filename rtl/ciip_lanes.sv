@@ -19,8 +19,8 @@ module ciip_lanes #(
   input  logic [GROUPS-1:0][6:0]   group_origin_x,
   input  logic [GROUPS-1:0][6:0]   group_origin_y,
   input  logic         template_left,
-  input  logic [6:0]   origin_x,
-  input  logic [6:0]   origin_y,
+  input  logic [1:0]   quarter_x,
+  input  logic [1:0]   quarter_y,
   input  logic [2:0]   log_width,
   input  logic [2:0]   log_height,
   input  logic [3:0]   shift,
@@ -33,7 +33,6 @@ module ciip_lanes #(
   input  logic [159:0] first_word,
   input  logic [159:0] second_word,
 
-  output logic         result_valid,
   output logic [159:0] result
 );
 
@@ -95,8 +94,8 @@ module ciip_lanes #(
         tap_template_left[g] <= template_left;
         tap_log_width[g]     <= log_width;
         tap_log_height[g]    <= log_height;
-        tap_quarter_x[g]     <= origin_x[3:2];
-        tap_quarter_y[g]     <= origin_y[3:2];
+        tap_quarter_x[g]     <= quarter_x;
+        tap_quarter_y[g]     <= quarter_y;
         tap_shift[g]         <= shift;
         tap_top_right[g]     <= top_right;
         tap_bottom_left[g]   <= bottom_left;
@@ -141,8 +140,7 @@ module ciip_lanes #(
 
   // Assemble a block from two halves when the array is narrower than a block
   if (LANES == 16) begin : g_full
-    assign result_valid = output_valid;
-    assign result       = lane_sample;
+    assign result = lane_sample;
   end else begin : g_halves
     logic [10*LANES-1:0] first_half;
 
@@ -151,8 +149,7 @@ module ciip_lanes #(
         first_half <= lane_sample;
     end
 
-    assign result_valid = output_valid & half_pipe[3];
-    assign result       = {lane_sample, first_half};
+    assign result = {lane_sample, first_half};
   end
 
 endmodule

@@ -89,7 +89,6 @@ module ciip_output (
   logic [39:0]  write_data [2];
   logic [39:0]  read_data [2];
   logic         read_request;
-  logic         valid_next;
 
   assign pop = pred_valid & pred_ready;
 

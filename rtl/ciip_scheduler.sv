@@ -138,7 +138,6 @@ module ciip_scheduler #(
   localparam logic [1:0] PASS_SECOND = 2'd2;
 
   localparam logic [1:0] PLANE_LUMA = 2'd0;
-  localparam logic [1:0] PLANE_CB   = 2'd1;
   localparam logic [1:0] PLANE_CR   = 2'd2;
   localparam logic [1:0] PLANE_DONE = 2'd3;
 
@@ -207,7 +206,6 @@ module ciip_scheduler #(
 
   // decisions
   logic        take;
-  logic        start_template_load;
   logic        start_luma_load;
   logic        start_chroma_load;
   logic        release_now;
@@ -386,7 +384,6 @@ module ciip_scheduler #(
 
   // Take the head command once the template part of its set is resident
   assign take = ~cu_active & cmd_head_valid & ~cmd_head_take & set_valid & set_parts[0] & ~set_release;
-  assign start_template_load = take;
 
   // Load the luma lines once the template lines are no longer read
   assign start_luma_load = cu_active & search_done & ~luma_load_started & set_parts[1] & ~load_busy

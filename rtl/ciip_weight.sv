@@ -22,15 +22,13 @@ module ciip_weight (
   output logic        best_valid,
   output logic [6:0]  best_mode,
   output logic [6:0]  second_mode,
-  output logic        second_valid,
   output logic        decision_valid,
   output logic        fused,
   output logic        inter_done,
   output logic [3:0][5:0] fusion_weight,
   output logic [3:0][6:0] second_weight,
   output logic [3:0][2:0] blend_weight,
-  output logic [3:0][3:0] inter_weight,
-  output logic        blend_valid
+  output logic [3:0][3:0] inter_weight
 );
 
   localparam logic [19:0] COST_INITIAL = 20'hFFFFF;
@@ -44,6 +42,7 @@ module ciip_weight (
   logic [19:0] best_cost;
   logic [19:0] second_cost;
   logic        finish;
+  logic        second_valid;
 
   logic [19:0] inter_cost;
   logic [19:0] inter_sum;
@@ -148,7 +147,6 @@ module ciip_weight (
     if (core_reset || cu_start) begin
       best_valid     <= 1'b0;
       decision_valid <= 1'b0;
-      blend_valid    <= 1'b0;
       stage_1        <= 1'b0;
       stage_2        <= 1'b0;
       stage_3        <= 1'b0;
@@ -170,8 +168,6 @@ module ciip_weight (
       stage_8 <= stage_7;
       if (stage_1)
         decision_valid <= 1'b1;
-      if (stage_8)
-        blend_valid <= 1'b1;
     end
   end
 
