@@ -42,6 +42,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(CIIP_ROOT)/flow/place_repair.tcl
 
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
