@@ -64,3 +64,13 @@ check-floorplan: place
 # Constraints and taps of the placed design, ahead of routing
 early: place
 	signoff run signoff/ciip.toml --early $(FLOW_RESULTS)/3_place.def --out $(FLOW_BUILD)/early
+
+# Draw the placed design, and its estimated congestion, small enough for the documents
+.PHONY: layout-image
+layout-image: place
+	LAYOUT_DEF=$(FLOW_RESULTS)/3_place.def LAYOUT_IMAGE=$(FLOW_BUILD)/placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -threads 1 scripts/layout_image.tcl
+	LAYOUT_DEF=$(FLOW_RESULTS)/3_place.def LAYOUT_IMAGE=$(FLOW_BUILD)/congestion.png LAYOUT_CONGESTION=1 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 1 scripts/layout_image.tcl
+	magick $(FLOW_BUILD)/placed.png -resize 640x -colors 16 PNG8:doc/ciip_placed.png
+	magick $(FLOW_BUILD)/congestion.png -resize 640x -colors 32 PNG8:$(FLOW_BUILD)/congestion_small.png

@@ -38,7 +38,7 @@ proc draw_layout {} {
     gui::set_heatmap RUDY ShowLegend 1
   }
   gui::fit
-  save_image -width 1200 $::env(LAYOUT_IMAGE)
+  save_image -width 1600 $::env(LAYOUT_IMAGE)
   puts "image: wrote $::env(LAYOUT_IMAGE)"
 }
 gui::show draw_layout false
