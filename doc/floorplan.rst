@@ -1,0 +1,317 @@
+Tuskegee-CIIP floorplan and clocking
+====================================
+
+Tuskegee-CIIP is hardened as one flat macro, ``ciip_top``, with ten SRAMs and about
+100,000 standard cells in ASAP7. The decoder places it three times in an array, so
+its outline, pin pattern and supply pins are the same in every position. The layout
+is built by OpenROAD-flow-scripts with the settings in ``flow/config.mk`` and the
+project's own hooks in ``flow/``. This guide explains how each part of the floorplan
+follows from the data flow and the numbers, and how you rebuild and check it.
+
+.. image:: ciip_placed.png
+   :alt: Placed layout with the ten SRAMs and the port edges
+
+Outline
+-------
+
+The outline is a rectangle of 1.25:1 that holds the synthesized cells and the macros
+at a starting utilization of 62%, counted over the core less the keep-out. The cells
+are counted with every flop as the scan flop that replaces it, since the swap follows
+the floorplan. The die grows in steps of 2.7 x 2.16 um. Each step keeps 1.25:1
+exactly, and with a core margin of 1.08 um it puts the core on whole rows (0.27 um),
+whole placement sites (0.054 um) and whole M4 tracks (0.048 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Synthesized cells (RTL 29325db)
+     - 99,826, of which 16,418 registers
+   * - Cell area with scan flops
+     - 15,179.0 um2
+   * - Macro area (ten SRAMs)
+     - 11,539.1 um2
+   * - Die
+     - 237.6 x 190.08 um
+   * - Core
+     - 235.44 x 187.92 um, 44,243.9 um2
+   * - Keep-out inside the core
+     - 22.92 x 22.92 um, 525.3 um2
+   * - Starting utilization
+     - 61.1% (the next smaller step gives 62.6%)
+
+The outline step (``flow/outline.tcl``) computes this from the netlist at every run,
+so the die follows the RTL until the outline is frozen. The plan's estimate was
+11,000 um2 of cells and a core near 216 x 173 um. The RTL has about 40% more cell
+area than that, which makes each side about 10% longer.
+
+The keep-out is a 24 x 24 um square at the northeast corner of the die, where the
+chip's process monitor sits in each array position. It is a placement blockage and a
+routing obstruction on every routing and cut layer, and the rows are cut short of it,
+so no cell, port, supply strap or signal wire enters it.
+
+Macros
+------
+
+Every macro stays in R0 or MY, with its pins toward the logic that reads and writes
+it. The fakeram pins lie on the macro's west edge on M4, so R0 faces them west and MY
+east. Each macro's lower edge lies on a multiple of 2.16 um, which puts every pin on
+an M4 track. Facing macros leave a channel of 17.28 um for their write and read
+registers. After the 2 um row halo on each side, the channel keeps rows of 13 um, each
+with its own taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Instance
+     - Orientation
+     - Lower left (um)
+   * - Inter window, words 0 and 1
+     - ``u_inter_writer.g_window[0]``, ``g_window[1]``
+     - MY, R0
+     - (3.24, 2.16), (37.15, 2.16)
+   * - Inter window, words 2 and 3
+     - ``u_inter_writer.g_window[2]``, ``u_window_last``
+     - MY, R0
+     - (54.97, 2.16), (88.99, 2.16)
+   * - Inter template store
+     - ``u_inter_writer.u_tmpl_store``
+     - MY
+     - (3.24, 95.04)
+   * - Neighbor stores, above and left
+     - ``u_nbr_writer.u_above_store``, ``u_left_store``
+     - MY, R0
+     - (72.25, 146.88), (106.27, 146.88)
+   * - Reconstructed-template store
+     - ``u_nbr_writer.u_recon_tmpl_store``
+     - R0
+     - (140.29, 140.40)
+   * - Output reorder pair
+     - ``u_engine.u_output.g_memory[0]``, ``g_memory[1]``
+     - MY, R0
+     - (185.76, 118.80), (219.78, 118.80)
+
+The inter stream enters on the west edge, so the four window memories form two facing
+pairs in the southwest, mirrored then unmirrored, with the inter writer's packing and
+read registers in the channel of each pair. The backs of the second and third memory
+abut. The inter template store sits on the west edge just above the window, beside the
+inter writer and the command queue. The neighbor stream enters on the north edge, so
+the neighbor store pair faces across its channel under the neighbor pins, and the
+reconstructed-template store follows to the east with its pins toward the pair. The
+register block and the AHB-Lite pins take the 40 um between that store and the
+keep-out. The output reorder pair faces across its channel on the east edge, 4.32 um
+below the keep-out, above the prediction pins. The reference loader, lanes, SATD units,
+weight derivation and blend fill the centre between these groups.
+
+``flow/macros.tcl`` finds each memory by its master and its owning unit, places it
+from the core edges and the keep-out, and fixes it.
+
+Ports
+-----
+
+Ports are placed on free routing tracks of their edge, clear of the supply straps on
+the same layer, by ``flow/pins.tcl`` after the power grid. The west and east edges use
+M4 and M6 in turn, and the north and south edges use M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order from south or west
+     - Layers
+     - Span (um)
+   * - West
+     - ``inter_data[0]`` to ``[159]``, ``inter_valid``, ``inter_ready``
+     - M4, M6
+     - y 2.46 to 85.90, beside the window
+   * - West
+     - ``cmd_valid``, ``cmd_ready``, ``cmd_data[0]`` to ``[63]``
+     - M4, M6
+     - y 88.43 to 120.91
+   * - East
+     - ``pred_data[0]`` to ``[159]``, ``pred_valid``, ``pred_ready``
+     - M4, M6
+     - y 2.46 to 85.90
+   * - North
+     - ``nbr_valid``, ``nbr_ready``, ``nbr_data[0]`` to ``[159]``
+     - M5
+     - x 72.59 to 173.24, over the neighbor and template stores
+   * - North
+     - ``hclk``, ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
+       ``hwdata``, ``hready``, ``hreadyout``, ``hresp``, ``hrdata``
+     - M5
+     - x 175.79 to 211.40, west of the keep-out
+   * - South
+     - ``scan_in[i]``, ``scan_out[i]`` for chains 0 to 15, then ``scan_en``, ``clk``,
+       ``rst_n``, then chains 16 to 31
+     - M5
+     - x 4.76 to 232.86, the clock at 118.81
+
+Each prediction port sits on the east edge at the same height and on the same layer as
+the inter port of the same name and bit (``pred_data[n]`` and ``inter_data[n]``,
+``pred_valid`` and ``inter_valid``, ``pred_ready`` and ``inter_ready``). One bus
+pattern therefore serves all three instances, since the prediction of one instance
+lines up with the inter input of the next.
+
+Power grid
+----------
+
+The grid is built by ``flow/pdn.tcl``. VDD and VSS reach the cells on M1 and M2 rails
+and the SRAMs through their M4 supply stripes, which the M5 straps cross. The M8 and
+M9 straps are the block's supply pins. M7 carries no wires, so the chip can route over
+the array on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - Rails along the rows
+     - 0.018
+     - 0.54
+   * - M5
+     - Vertical straps in VDD and VSS pairs 0.072 um apart, also over the SRAMs
+     - 0.12
+     - 5.4
+   * - M6
+     - Horizontal straps, the nets alternating every 2.7 um, also over the SRAMs
+     - 0.288
+     - 5.4
+   * - M7
+     - Landing pads of the M6 to M8 vias only
+     -
+     -
+   * - M8
+     - Horizontal supply pins, each over an M6 strap of its own net
+     - 1.6
+     - 16.2
+   * - M9
+     - Vertical supply pins
+     - 1.6
+     - 10.8
+
+Because the M8 straps lie over M6 straps of their own net, the two layers join through
+stacked vias. These are split into single cuts 5.4 um apart, so each leaves only a
+small landing pad on M7. The via arrays are spread to a cut pitch of 0.078 um up to M8
+and 0.114 um between M8 and M9, as the design rules need. The platform gives M8 and M9
+no resistance, so ``flow/layer_rc.tcl`` sets 8.4e-3 and 8.9e-3 kohm/um for them.
+
+Placement and scan
+------------------
+
+Taps and endcaps are placed 25 um apart in a checkerboard (``flow/tapcell.tcl``), so
+every cell lies within the 30 um that ASAP7 allows. Synthesis maps every register to a
+DFFHQN flop, the only flops kept in use that have a scan twin, and after the floorplan
+``flow/scan_swap.tcl`` replaces each with the SDFH flop of its drive and joins its
+scan enable to ``scan_en``. The scan inputs stay open until the chains are stitched
+after global placement, by clock domain and clock gate and then by place.
+
+Placement is timing-driven at the slow corner (SS, 0.63 V, 100 C) with the layout
+constraints, which carry the 5% derates and the 20 ps setup uncertainty. After detailed
+placement, ``flow/place_repair.tcl`` repairs setup on the placed wires and legalizes
+again. Signals route on M2 to M6, and the clock on M4 to M6.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Entry
+     - Registers
+   * - ``clk``
+     - 666 ps (10 ns in scan shift)
+     - South edge, centre
+     - All but the register block
+   * - ``hclk``
+     - 2.5 ns (10 ns in scan shift)
+     - North edge, west of the keep-out
+     - Register block and the fabric side of the crossings
+
+``clk`` enters at the middle of the south edge, so the tree's first level reaches the
+southwest window, the centre and the east edge over similar distances. The clock tree
+step is not run yet, and these are the rules it is set up for. The tree must keep
+insertion at or under 380 ps and skew at or under 60 ps at the slow corner. Clock wires
+are estimated on M5 (19 ohm/um) rather than at the platform's average of 51 ohm/um.
+The SRAM clock pins are to be taken off the net while the tree is built and hung on the
+register tree afterwards, so that each SRAM is clocked with its own read and write
+registers rather than on a separate macro tree. The registers on port paths (the
+inter, command, neighbor and prediction stream registers along the west, north and
+east edges) must sit on balanced branches within 25 ps of the mean arrival at every
+corner, because sign-off holds them to 5% of the period. ``rst_n`` enters beside
+``clk`` and reaches the two-flop synchronizer and the four handshake gates, bounded to
+one period.
+
+``hclk`` serves only the register block, which sits next to its pins, so its tree is
+short. The two clocks are asynchronous. Every path between them is bounded to one core
+period with no hold check, and none is cut entirely.
+
+Port budgets count from the mean clock arrival at the registers. After the tree is
+built, ``flow/post_cts.tcl`` reads the layout constraints again, so that the budgets
+follow the built tree, and repairs timing before legalizing.
+
+Constraints
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Mode
+     - Use
+   * - ``constraints/ciip_func.sdc``
+     - Functional, ``scan_en`` 0
+     - Sign-off
+   * - ``constraints/ciip_shift.sdc``
+     - Scan shift, ``scan_en`` 1, both clocks at 10 ns
+     - Sign-off
+   * - ``constraints/ciip_flow.sdc``
+     - Functional, ``scan_en`` free
+     - Synthesis and layout
+
+The layout's constraints leave ``scan_en`` free, so that hold repair also sees the
+shift paths through the clock gates, which a held enable would hide. They leave out
+the enable's own paths, which sign-off never times because it holds the enable
+constant in both modes.
+
+Building and checking
+---------------------
+
+Each stage is redone only when the content of its inputs changes, and is otherwise
+left as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make synth``
+     - Synthesizes ``rtl/*.sv`` and loads the netlist into the flow
+   * - ``make floorplan``
+     - Outline, keep-out, scan flops, macros, taps, power grid and ports
+   * - ``make place``
+     - Global and detailed placement and setup repair, with a DEF of each stage
+   * - ``make check-floorplan``
+     - Holds the placed design to the outline, keep-out, macro, port, layer and scan rules
+   * - ``make early``
+     - Runs sign-off's early checks of constraints and taps on the placed DEF
+   * - ``make layout-image``
+     - Draws the placed design for this guide
+
+``make check-floorplan`` fails when the aspect ratio is off, when the starting
+utilization is above 62% or more than 2 points under it, when anything lies in the
+keep-out, when a macro is not fixed in R0 or MY on an M4 track, when a port is off its
+edge or layer or a prediction port is off its inter port's height, when a signal is
+wired above M6 or anything but a via pad lies on M7, when a register is not a scan
+flop, and, once the chains are stitched, when a chain does not reach its scan output
+or holds more than 450 flops.
+
+The SRAM timing views are typical only, so every slack on an SRAM path is an estimate.
+The run records in ``runs/`` give the placed timing of each run.

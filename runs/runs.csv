@@ -1,0 +1,7 @@
+run,rtl,flow,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,die_um,utilization_pct,record
+r1,first complete RTL,medium effort,synth,-415.3,-1542310,,,,101812,13870.5,,,r1_first_placement.rst
+r1,first complete RTL,medium effort,place,-313.9,-424433,not repaired,not routed,not routed,112040,16231,237.6 x 190.08,61.4 start / 63.5 placed,r1_first_placement.rst
+r2a,29325db,medium effort,place,-460.5,-705042,not repaired,not routed,not routed,113414,16420,237.6 x 190.08,61.8 start / 64.0 placed,r2_synthesis_effort.rst
+r2b,29325db,FAx1 barred,place,-448.5,-648688,not repaired,not routed,not routed,123875,17663,243.0 x 194.4,61.7 start / 63.8 placed,r2_synthesis_effort.rst
+r2c,29325db,high effort,place,-409.6,-713191,not repaired,not routed,not routed,110353,16153,237.6 x 190.08,61.1 start / 63.3 placed,r2_synthesis_effort.rst
+r3,29325db,high effort and setup repair after placement,place,-258.5,-475787,not repaired,not routed,not routed,110599,15891,237.6 x 190.08,61.1 start / 62.7 placed,r3_placement_repair.rst
