@@ -40,6 +40,12 @@ module ciip_output (
   logic [1:0]   push_count;
   logic [159:0] push_data [2];
   logic         push_last [2];
+  logic [159:0] hold_data [DEPTH];
+  logic         hold_last [DEPTH];
+  logic [159:0] shift_data [DEPTH];
+  logic         shift_last [DEPTH];
+  logic [2:0]   hold_entries;
+  logic [2:0]   shift_entries;
 
   // pair buffer
   logic [159:0] pair_first;
@@ -131,34 +137,54 @@ module ciip_output (
   end
 
   // Shift the queue towards the port
+  // Both outcomes of the port handshake are prepared from internal signals,
+  // so pred_ready, which arrives late from the port, only picks between them.
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      hold_data[e]  = entry_data[e];
+      hold_last[e]  = entry_last[e];
+      shift_data[e] = (e < DEPTH - 1) ? entry_data[(e + 1) % DEPTH] : entry_data[e];
+      shift_last[e] = (e < DEPTH - 1) ? entry_last[(e + 1) % DEPTH] : entry_last[e];
+      if (push_count != 2'd0 && 3'(e) == entries) begin
+        hold_data[e] = push_data[0];
+        hold_last[e] = push_last[0];
+      end
+      if (push_count == 2'd2 && 3'(e) == entries + 3'd1) begin
+        hold_data[e] = push_data[1];
+        hold_last[e] = push_last[1];
+      end
+      if (push_count != 2'd0 && 3'(e) + 3'd1 == entries) begin
+        shift_data[e] = push_data[0];
+        shift_last[e] = push_last[0];
+      end
+      if (push_count == 2'd2 && 3'(e) == entries) begin
+        shift_data[e] = push_data[1];
+        shift_last[e] = push_last[1];
+      end
+    end
+    hold_entries  = entries + {1'b0, push_count};
+    shift_entries = entries + {1'b0, push_count} - 3'd1;
+  end
+
   always_ff @(posedge unit_clk) begin
-    logic [2:0] base;
     if (core_reset) begin
       entries    <= 3'd0;
       pred_valid <= 1'b0;
+    end else if (pop) begin
+      entries    <= shift_entries;
+      pred_valid <= shift_entries != 3'd0;
     end else begin
-      base = entries - {2'd0, pop};
-      for (int e = 0; e < DEPTH; e++) begin
-        if (pop && e < DEPTH - 1) begin
-          entry_data[e] <= entry_data[e + 1];
-          entry_last[e] <= entry_last[e + 1];
-        end
-        if (push_count != 2'd0 && 3'(e) == base) begin
-          entry_data[e] <= push_data[0];
-          entry_last[e] <= push_last[0];
-        end
-        if (push_count == 2'd2 && 3'(e) == base + 3'd1) begin
-          entry_data[e] <= push_data[1];
-          entry_last[e] <= push_last[1];
-        end
-      end
-      entries    <= base + {1'b0, push_count};
-      pred_valid <= (base + {1'b0, push_count}) != 3'd0;
+      entries    <= hold_entries;
+      pred_valid <= hold_entries != 3'd0;
+    end
+    for (int e = 0; e < DEPTH; e++) begin
+      entry_data[e] <= pop ? shift_data[e] : hold_data[e];
+      entry_last[e] <= pop ? shift_last[e] : hold_last[e];
     end
   end
 
-  assign pred_data  = entry_data[0];
-  assign cu_done    = pop & entry_last[0];
+  assign pred_data = entry_data[0];
+  assign cu_done   = pop & entry_last[0];
 
   // Count free queue places not yet promised to a tile or a memory beat
   always_ff @(posedge unit_clk) begin
