@@ -32,20 +32,22 @@ module ciip_output (
   logic         unit_clk;
   logic         unit_active;
 
-  // beat queue, entry 0 drives the port
-  logic [159:0] entry_data [DEPTH];
-  logic         entry_last [DEPTH];
-  logic [2:0]   entries;
+  // beat queue, the port register with a ring behind it
+  logic [159:0] ring_data [3];
+  logic         ring_last [3];
+  logic [1:0]   ring_write;
+  logic [1:0]   ring_read;
+  logic [1:0]   ring_count;
+  logic [2:0]   ring_total;
+  logic [159:0] ring_head_data;
+  logic         ring_head_last;
+  logic         ring_head;
+  logic         take;
+  logic         out_last;
   logic         pop;
   logic [1:0]   push_count;
   logic [159:0] push_data [2];
   logic         push_last [2];
-  logic [159:0] hold_data [DEPTH];
-  logic         hold_last [DEPTH];
-  logic [159:0] shift_data [DEPTH];
-  logic         shift_last [DEPTH];
-  logic [2:0]   hold_entries;
-  logic [2:0]   shift_entries;
 
   // pair buffer
   logic [159:0] pair_first;
@@ -98,7 +100,7 @@ module ciip_output (
 
   assign pop = pred_valid & pred_ready;
 
-  assign unit_active = core_reset | tile_valid | reserve_queue | reserve_memory | (entries != 3'd0)
+  assign unit_active = core_reset | tile_valid | reserve_queue | reserve_memory | pred_valid | (ring_count != 2'd0)
                      | (write_entries != 2'd0) | (stripes_written != stripes_read)
                      | read_phase | request_read | request_write | read_pending[0] | read_pending[1];
 
@@ -136,55 +138,60 @@ module ciip_output (
       pair_first <= tile;
   end
 
-  // Shift the queue towards the port
-  // Both outcomes of the port handshake are prepared from internal signals,
-  // so pred_ready, which arrives late from the port, only picks between them.
-  always_comb begin
-    for (int e = 0; e < DEPTH; e++) begin
-      hold_data[e]  = entry_data[e];
-      hold_last[e]  = entry_last[e];
-      shift_data[e] = (e < DEPTH - 1) ? entry_data[(e + 1) % DEPTH] : entry_data[e];
-      shift_last[e] = (e < DEPTH - 1) ? entry_last[(e + 1) % DEPTH] : entry_last[e];
-      if (push_count != 2'd0 && 3'(e) == entries) begin
-        hold_data[e] = push_data[0];
-        hold_last[e] = push_last[0];
-      end
-      if (push_count == 2'd2 && 3'(e) == entries + 3'd1) begin
-        hold_data[e] = push_data[1];
-        hold_last[e] = push_last[1];
-      end
-      if (push_count != 2'd0 && 3'(e) + 3'd1 == entries) begin
-        shift_data[e] = push_data[0];
-        shift_last[e] = push_last[0];
-      end
-      if (push_count == 2'd2 && 3'(e) == entries) begin
-        shift_data[e] = push_data[1];
-        shift_last[e] = push_last[1];
-      end
+  // Queue the beats behind the port register
+  // Every beat is written into the ring, and the port register takes the
+  // oldest one from the ring or straight from the push when the ring is
+  // empty. Only the port register and the ring's read side depend on
+  // pred_ready, which arrives late from the port.
+  function automatic logic [1:0] ring_next(input logic [1:0] index);
+    ring_next = (index == 2'd2) ? 2'd0 : index + 2'd1;
+  endfunction
+
+  always_ff @(posedge unit_clk) begin
+    if (push_count != 2'd0) begin
+      ring_data[ring_write] <= push_data[0];
+      ring_last[ring_write] <= push_last[0];
     end
-    hold_entries  = entries + {1'b0, push_count};
-    shift_entries = entries + {1'b0, push_count} - 3'd1;
+    if (push_count == 2'd2) begin
+      ring_data[ring_next(ring_write)] <= push_data[1];
+      ring_last[ring_next(ring_write)] <= push_last[1];
+    end
   end
+
+  assign ring_head_data = (ring_count != 2'd0) ? ring_data[ring_read] : push_data[0];
+  assign ring_head_last = (ring_count != 2'd0) ? ring_last[ring_read] : push_last[0];
+  assign ring_head      = (ring_count != 2'd0) | (push_count != 2'd0);
+  assign ring_total     = {1'b0, ring_count} + {1'b0, push_count};
+  assign take           = ~pred_valid | pred_ready;
 
   always_ff @(posedge unit_clk) begin
     if (core_reset) begin
-      entries    <= 3'd0;
+      ring_write <= 2'd0;
+      ring_read  <= 2'd0;
+      ring_count <= 2'd0;
       pred_valid <= 1'b0;
-    end else if (pop) begin
-      entries    <= shift_entries;
-      pred_valid <= shift_entries != 3'd0;
     end else begin
-      entries    <= hold_entries;
-      pred_valid <= hold_entries != 3'd0;
+      if (push_count != 2'd0)
+        ring_write <= (push_count == 2'd2) ? ring_next(ring_next(ring_write)) : ring_next(ring_write);
+      if (take) begin
+        pred_valid <= ring_head;
+        if (ring_head) begin
+          ring_read  <= ring_next(ring_read);
+          ring_count <= 2'(ring_total - 3'd1);
+        end else begin
+          ring_count <= 2'(ring_total);
+        end
+      end else begin
+        ring_count <= 2'(ring_total);
+      end
     end
-    for (int e = 0; e < DEPTH; e++) begin
-      entry_data[e] <= pop ? shift_data[e] : hold_data[e];
-      entry_last[e] <= pop ? shift_last[e] : hold_last[e];
+    if (take) begin
+      pred_data <= ring_head_data;
+      out_last  <= ring_head_last;
     end
   end
 
-  assign pred_data = entry_data[0];
-  assign cu_done   = pop & entry_last[0];
+  assign cu_done = pop & out_last;
 
   // Count free queue places not yet promised to a tile or a memory beat
   always_ff @(posedge unit_clk) begin
