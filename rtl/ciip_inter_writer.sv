@@ -217,7 +217,7 @@ module ciip_inter_writer (
       receive_half   <= alloc_half;
       blocks_left    <= (5'd1 << next_wcode) + (5'd1 << next_hcode);
       block_index    <= 4'd0;
-      words_left     <= 8'd2 << (next_wcode + next_hcode);
+      words_left     <= 8'd2 << ({1'b0, next_wcode} + {1'b0, next_hcode});
       word_index     <= 7'd0;
       tile_phase     <= 2'd0;
     end else if (beat_taken) begin

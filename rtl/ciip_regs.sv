@@ -30,6 +30,7 @@ module ciip_regs (
   localparam logic [9:0]  ADDR_CU_DONE = 10'h003;
   localparam logic [9:0]  ADDR_SCRATCH = 10'h004;
   localparam logic [31:0] ID_VALUE     = 32'h4349_4950;
+  localparam logic [2:0]  CONFIRM_CYCLES = 3'd4;
 
   typedef enum logic [1:0] {
     RESPONSE_OKAY,
@@ -53,6 +54,8 @@ module ciip_regs (
   logic        config_start;
   logic        config_write;
   logic        read_done;
+  logic        done_answered;
+  logic [2:0]  done_confirm;
   logic        done_read_error;
   logic [31:0] read_value;
   logic [31:0] written_config;
@@ -133,16 +136,28 @@ module ciip_regs (
   end
 
   // Read the completion count from the core
-  assign read_done       = done_request & done_ack_synced & ~config_needed_synced;
+  // The answer is held for CONFIRM_CYCLES before it is returned, so that a
+  // core reset that began before the answer arrived still ends the read with
+  // ERROR. The reset level needs that long to cross.
+  assign done_answered   = done_request & done_ack_synced;
   assign done_read_error = (response == RESPONSE_WAIT) & config_needed_synced;
+  assign read_done       = (response == RESPONSE_WAIT) & ~config_needed_synced & (done_confirm == 3'd1);
 
   always_ff @(posedge hclk) begin
-    if (!hresetn)
+    if (!hresetn) begin
       done_request <= 1'b0;
-    else if ((response == RESPONSE_WAIT) & ~done_ack_synced & ~config_needed_synced)
+      done_confirm <= 3'd0;
+    end else if (done_read_error) begin
+      done_request <= 1'b0;
+      done_confirm <= 3'd0;
+    end else if (done_answered) begin
+      done_request <= 1'b0;
+      done_confirm <= CONFIRM_CYCLES;
+    end else if (done_confirm != 3'd0) begin
+      done_confirm <= done_confirm - 3'd1;
+    end else if ((response == RESPONSE_WAIT) & ~done_ack_synced) begin
       done_request <= 1'b1;
-    else if (read_done | done_read_error)
-      done_request <= 1'b0;
+    end
   end
 
   // Select read data, with the data phase write forwarded
