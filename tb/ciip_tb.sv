@@ -124,7 +124,7 @@ module ciip_tb;
   int           cu_count = 0;
   string        case_name = "";
 
-  // Stream control, changed with nonblocking assignments at clk edges
+  // Stream control, changed just after clk edges
   int   seed = 1;
   int   cmd_limit = 0;
   int   nbr_limit = 0;
