@@ -66,7 +66,9 @@ module ciip_weight (
   logic signed [26:0] gap_product;
   logic [19:0] cost_intra;
   logic [24:0] intra_multiple [6];
-  logic [2:0]  threshold_count;
+  logic [5:0]  threshold;
+  logic        total_zero;
+  logic [2:0]  derived_weight;
 
   // Accumulate the mode cost block by block
   assign intra_sum = (intra_first_block ? 20'd0 : cost) + 20'(intra_satd);
@@ -252,6 +254,7 @@ module ciip_weight (
   // Scale the intra cost, (2k + 1) * cost_intra for k = 1..6
   always_ff @(posedge clk) begin
     if (stage_7) begin
+      total_zero        <= (cost_intra == 20'd0) && (inter_cost == 20'd0);
       intra_multiple[0] <= 25'(cost_intra) * 25'd3;
       intra_multiple[1] <= 25'(cost_intra) * 25'd5;
       intra_multiple[2] <= 25'(cost_intra) * 25'd7;
@@ -262,11 +265,25 @@ module ciip_weight (
   end
 
   // Compare against the thresholds in parallel
+  // The compares form a thermometer code, so the weight is the position of
+  // its first zero.
   always_comb begin
-    threshold_count = 3'd0;
     for (int k = 0; k < 6; k++)
-      if (intra_multiple[k] <= inter_multiple[k])
-        threshold_count = threshold_count + 3'd1;
+      threshold[k] = intra_multiple[k] <= inter_multiple[k];
+    if (!threshold[0])
+      derived_weight = 3'd1;
+    else if (!threshold[1])
+      derived_weight = 3'd2;
+    else if (!threshold[2])
+      derived_weight = 3'd3;
+    else if (!threshold[3])
+      derived_weight = 3'd4;
+    else if (!threshold[4])
+      derived_weight = 3'd5;
+    else if (!threshold[5])
+      derived_weight = 3'd6;
+    else
+      derived_weight = 3'd7;
   end
 
   always_ff @(posedge clk) begin
@@ -275,12 +292,12 @@ module ciip_weight (
         if (cfg_w_force != 3'd0) begin
           blend_weight[g] <= cfg_w_force;
           inter_weight[g] <= 4'd8 - {1'b0, cfg_w_force};
-        end else if (intra_multiple[0] == 25'd0 && inter_multiple[5] == 25'd0) begin
+        end else if (total_zero) begin
           blend_weight[g] <= 3'd4;
           inter_weight[g] <= 4'd4;
         end else begin
-          blend_weight[g] <= 3'd1 + threshold_count;
-          inter_weight[g] <= 4'd7 - {1'b0, threshold_count};
+          blend_weight[g] <= derived_weight;
+          inter_weight[g] <= 4'd8 - {1'b0, derived_weight};
         end
       end
     end
