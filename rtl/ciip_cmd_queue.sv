@@ -22,10 +22,11 @@ module ciip_cmd_queue (
   input  logic        size_pop
 );
 
-  localparam int SIZE_SLOTS = 4;
+  localparam logic [2:0] SIZE_SLOTS = 3'd4;
 
   logic        beat_taken;
-  logic        first_beat;
+  logic        beat_valid;
+  logic [63:0] beat;
   logic        have_first;
   logic [1:0]  first_wcode;
   logic [1:0]  first_hcode;
@@ -42,39 +43,56 @@ module ciip_cmd_queue (
   logic [1:0]  entries_next;
   logic [2:0]  sizes_out;
   logic [2:0]  sizes_out_next;
+  logic        incoming;
   logic        ready_next;
+  logic        config_waiting;
   logic        unit_active;
   logic        unit_clk;
 
   assign beat_taken = cmd_valid & cmd_ready;
-  assign first_beat = cmd_data[63];
-  assign push       = beat_taken & ~first_beat & have_first;
-  assign pop        = cmd_head_take & cmd_head_valid;
+
+  // Register each beat before decoding it
+  always_ff @(posedge unit_clk) begin
+    if (core_reset)
+      beat_valid <= 1'b0;
+    else
+      beat_valid <= beat_taken;
+    if (cmd_ready)
+      beat <= cmd_data;
+  end
+
+  assign push = beat_valid & ~beat[63] & have_first;
+  assign pop  = cmd_head_take & cmd_head_valid;
 
   // Map reserved mode codes to planar
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      if (cmd_data[7*i +: 7] > 7'd66)
+      if (beat[7*i +: 7] > 7'd66)
         mapped_modes[7*i +: 7] = 7'd0;
       else
-        mapped_modes[7*i +: 7] = cmd_data[7*i +: 7];
+        mapped_modes[7*i +: 7] = beat[7*i +: 7];
     end
   end
 
   // Count queued commands and sizes not yet taken by the inter writer
+  // A beat taken now may complete a command in the next cycle, so the ready
+  // leaves room for it whenever it is not a first beat.
   assign entries_next   = entries + {1'b0, push} - {1'b0, pop};
   assign sizes_out_next = sizes_out + {2'd0, push} - {2'd0, size_pop};
+  assign incoming       = beat_taken & ~cmd_data[63];
   assign ready_next     = ~core_reset
                         & ~config_needed
-                        & (entries_next < 2'd2)
-                        & (sizes_out_next < 3'(SIZE_SLOTS));
+                        & ({1'b0, entries_next} + {2'd0, incoming} < 3'd2)
+                        & (sizes_out_next + {2'd0, incoming} < SIZE_SLOTS);
 
   assign unit_active = core_reset
+                     | config_needed
+                     | config_waiting
                      | cmd_valid
+                     | beat_valid
                      | cmd_head_take
                      | size_pop
-                     | size_push
-                     | (cmd_ready ^ ready_next);
+                     | size_push;
 
   ciip_clock_gate u_clock_gate (
     .clk         (clk),
@@ -89,12 +107,12 @@ module ciip_cmd_queue (
   always_ff @(posedge unit_clk) begin
     if (core_reset) begin
       have_first <= 1'b0;
-    end else if (beat_taken) begin
-      have_first <= first_beat;
-      if (first_beat) begin
-        first_wcode <= cmd_data[1:0];
-        first_hcode <= cmd_data[3:2];
-        first_count <= cmd_data[6:4];
+    end else if (beat_valid) begin
+      have_first <= beat[63];
+      if (beat[63]) begin
+        first_wcode <= beat[1:0];
+        first_hcode <= beat[3:2];
+        first_count <= beat[6:4];
       end
     end
   end
@@ -134,13 +152,15 @@ module ciip_cmd_queue (
   // Keep the counts and the registered ready
   always_ff @(posedge unit_clk) begin
     if (core_reset) begin
-      entries   <= 2'd0;
-      sizes_out <= 3'd0;
-      cmd_ready <= 1'b0;
+      entries        <= 2'd0;
+      sizes_out      <= 3'd0;
+      cmd_ready      <= 1'b0;
+      config_waiting <= 1'b1;
     end else begin
-      entries   <= entries_next;
-      sizes_out <= sizes_out_next;
-      cmd_ready <= ready_next;
+      entries        <= entries_next;
+      sizes_out      <= sizes_out_next;
+      cmd_ready      <= ready_next;
+      config_waiting <= config_needed;
     end
   end
 

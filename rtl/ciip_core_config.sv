@@ -25,6 +25,7 @@ module ciip_core_config (
   logic        config_lands;
   logic        done_capture;
   logic [31:0] done_counter;
+  logic        cu_done_seen;
   logic        unit_active;
   logic        unit_clk;
 
@@ -35,12 +36,20 @@ module ciip_core_config (
     .data_out ({config_request_synced, done_request_synced})
   );
 
+  // Register the completion pulse before the count, which is not urgent
+  always_ff @(posedge clk) begin
+    if (core_reset)
+      cu_done_seen <= 1'b0;
+    else
+      cu_done_seen <= cu_done;
+  end
+
   assign config_lands = config_request_synced & ~config_ack;
   assign done_capture = done_request_synced & ~done_ack & ~config_needed;
 
   // Gate the clock while no request changes and no CU completes
   assign unit_active = core_reset
-                     | cu_done
+                     | cu_done_seen
                      | (config_request_synced ^ config_ack)
                      | (done_request_synced ^ done_ack);
 
@@ -75,7 +84,7 @@ module ciip_core_config (
   always_ff @(posedge unit_clk) begin
     if (core_reset)
       done_counter <= 32'd0;
-    else if (cu_done)
+    else if (cu_done_seen)
       done_counter <= done_counter + 32'd1;
   end
 

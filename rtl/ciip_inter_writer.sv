@@ -74,6 +74,8 @@ module ciip_inter_writer (
   logic         window_granted;
   logic [3:0]   window_written;
   logic [3:0]   phase_macros;
+  logic         tmpl_capture;
+  logic [2:0]   window_capture;
   logic [3:0]   window_pending_next;
   logic         tmpl_pending_next;
   logic         receive_active_next;
@@ -146,8 +148,7 @@ module ciip_inter_writer (
                      | start
                      | inter_release
                      | tmpl_pending
-                     | (window_pending != 4'd0)
-                     | (inter_ready ^ ready_next);
+                     | (window_pending != 4'd0);
 
   ciip_clock_gate u_clock_gate (
     .clk         (clk),
@@ -236,17 +237,26 @@ module ciip_inter_writer (
     end
   end
 
-  // Load the template store write register
+  // Load the write registers from the port whether or not the beat is valid
+  // Only the pending flags follow the handshake, which keeps the stream's
+  // valid out of the enables of the wide registers.
+  assign tmpl_capture   = receive_active & beat_is_tmpl & ~tmpl_pending;
+  assign window_capture = {3{receive_active & ~beat_is_tmpl}} & phase_macros[2:0] & ~window_pending[2:0];
+
   always_ff @(posedge unit_clk) begin
-    if (core_reset) begin
+    if (core_reset)
       tmpl_pending <= 1'b0;
-    end else if (beat_taken & beat_is_tmpl) begin
-      tmpl_pending    <= 1'b1;
+    else if (beat_taken & beat_is_tmpl)
+      tmpl_pending <= 1'b1;
+    else if (tmpl_written)
+      tmpl_pending <= 1'b0;
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (tmpl_capture) begin
       tmpl_half       <= receive_half;
       tmpl_addr       <= {1'b0, receive_half, block_index};
       tmpl_write_data <= inter_data;
-    end else if (tmpl_written) begin
-      tmpl_pending <= 1'b0;
     end
   end
 
@@ -254,34 +264,28 @@ module ciip_inter_writer (
   // Each macro is written once its 128 bits are complete, so a tile is held
   // only in the part that spills into the next macro.
   always_ff @(posedge unit_clk) begin
-    if (core_reset) begin
+    if (core_reset)
       window_pending <= 4'd0;
-    end else begin
-      window_pending <= window_pending & ~window_written;
-      if (beat_taken & ~beat_is_tmpl) begin
-        case (tile_phase)
-          2'd0: begin
-            window_pending[0]       <= 1'b1;
-            window_write_addr[0]    <= {receive_half, word_index};
-            window_write_data[0]    <= inter_data[127:0];
-            tile0_high              <= inter_data[159:128];
-          end
-          2'd1: begin
-            window_pending[1]       <= 1'b1;
-            window_write_addr[1]    <= {receive_half, word_index};
-            window_write_data[1]    <= {inter_data[95:0], tile0_high};
-            tile1_high              <= inter_data[159:96];
-          end
-          default: begin
-            window_pending[2]       <= 1'b1;
-            window_pending[3]       <= 1'b1;
-            window_write_addr[2]    <= {receive_half, word_index};
-            window_write_data[2]    <= {inter_data[63:0], tile1_high};
-            window_write_last       <= inter_data[159:64];
-            window_last_half        <= receive_half;
-          end
-        endcase
-      end
+    else
+      window_pending <= (window_pending & ~window_written) | ({4{beat_taken & ~beat_is_tmpl}} & phase_macros);
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (window_capture[0]) begin
+      window_write_addr[0] <= {receive_half, word_index};
+      window_write_data[0] <= inter_data[127:0];
+      tile0_high           <= inter_data[159:128];
+    end
+    if (window_capture[1]) begin
+      window_write_addr[1] <= {receive_half, word_index};
+      window_write_data[1] <= {inter_data[95:0], tile0_high};
+      tile1_high           <= inter_data[159:96];
+    end
+    if (window_capture[2]) begin
+      window_write_addr[2] <= {receive_half, word_index};
+      window_write_data[2] <= {inter_data[63:0], tile1_high};
+      window_write_last    <= inter_data[159:64];
+      window_last_half     <= receive_half;
     end
   end
 

@@ -38,27 +38,33 @@ module ciip_nbr_writer (
   logic [1:0]   line;
   logic [1:0]   header_wcode;
   logic [1:0]   header_hcode;
-  logic         alloc_pending;
-  logic [5:0]   line_words_done;
+  logic [5:0]   words_left;
+  logic         line_last_beat;
   logic [3:0]   block_index;
+  logic         blocks_last;
   logic [7:0]   above_pointer;
   logic [7:0]   left_pointer;
   logic [1:0]   current_set;
+  logic         sizing;
+  logic         alloc_pending;
+  logic         admitted;
 
-  // line sizes of the current packet
+  // line sizes
   logic [4:0]   width_blocks;
   logic [4:0]   height_blocks;
   logic [4:0]   template_blocks;
-  logic [5:0]   line_words;
-  logic [5:0]   line_words_left;
+  logic [4:0]   port_width_blocks;
+  logic [4:0]   port_height_blocks;
+  logic [5:0]   first_line_words;
+  logic [5:0]   next_line_words;
+  logic [5:0]   words_after_beat;
   logic [2:0]   beat_words;
-  logic         line_last_beat;
   logic         line_is_blocks;
   logic         line_to_left;
   logic         line_ends_part;
+  logic         next_line_is_blocks;
   logic         above_part_end;
   logic         left_part_end;
-  logic         blocks_last;
   logic [6:0]   set_above_words;
   logic [6:0]   set_left_words;
 
@@ -78,6 +84,8 @@ module ciip_nbr_writer (
   logic [8:0]   above_free;
   logic [8:0]   left_free;
   logic         table_full;
+  logic [6:0]   alloc_above_words;
+  logic [6:0]   alloc_left_words;
   logic         set_fits;
   logic         largest_fits;
   logic         allocate;
@@ -136,6 +144,9 @@ module ciip_nbr_writer (
   logic         push_above;
   logic         push_left;
   logic         push_block;
+  logic         above_capture;
+  logic         left_capture;
+  logic         block_capture;
   logic         pop_above;
   logic         pop_left;
   logic         pop_block;
@@ -156,58 +167,76 @@ module ciip_nbr_writer (
   assign beat_taken = nbr_valid & nbr_ready;
   assign data_taken = beat_taken & ~expect_header;
 
-  // Size the lines from the packet header
+  // Size the lines
   // In words of four samples, a template line is 2*NB + 2, a luma line
   // 2*NB + 1 and a chroma line W/8 + 1 or H/8 + 1, with NB = W/8 + H/8.
-  assign width_blocks    = 5'd1 << header_wcode;
-  assign height_blocks   = 5'd1 << header_hcode;
-  assign template_blocks = width_blocks + height_blocks;
-  assign set_above_words = {template_blocks, 2'b00} + {1'b0, width_blocks, 1'b0} + 7'd5;
-  assign set_left_words  = {template_blocks, 2'b00} + {1'b0, height_blocks, 1'b0} + 7'd5;
+  // The first line of a packet is sized from the header on the port, the
+  // later ones from the registered header.
+  assign width_blocks       = 5'd1 << header_wcode;
+  assign height_blocks      = 5'd1 << header_hcode;
+  assign template_blocks    = width_blocks + height_blocks;
+  assign port_width_blocks  = 5'd1 << nbr_data[3:2];
+  assign port_height_blocks = 5'd1 << nbr_data[5:4];
+
+  always_comb begin
+    case (part)
+      2'd0:    first_line_words = {port_width_blocks + port_height_blocks, 1'b0} + 6'd2;
+      2'd1:    first_line_words = {port_width_blocks + port_height_blocks, 1'b0} + 6'd1;
+      default: first_line_words = {1'b0, port_width_blocks} + 6'd1;
+    endcase
+  end
+
+  always_comb begin
+    next_line_is_blocks = (part == 2'd0) & (line == 2'd1);
+    case (part)
+      2'd0:    next_line_words = {template_blocks, 1'b0} + 6'd2;
+      2'd1:    next_line_words = {template_blocks, 1'b0} + 6'd1;
+      default: next_line_words = line[0] ? {1'b0, width_blocks} + 6'd1 : {1'b0, height_blocks} + 6'd1;
+    endcase
+  end
 
   always_comb begin
     line_is_blocks = 1'b0;
-    line_to_left   = line[0];
     line_ends_part = 1'b0;
-    line_words     = 6'd0;
     case (part)
       2'd0: begin
         line_is_blocks = line == 2'd2;
         line_ends_part = line == 2'd2;
-        line_words     = {template_blocks, 1'b0} + 6'd2;
       end
-      2'd1: begin
-        line_ends_part = line == 2'd1;
-        line_words     = {template_blocks, 1'b0} + 6'd1;
-      end
-      default: begin
-        line_ends_part = line == 2'd3;
-        line_words     = line[0] ? {1'b0, height_blocks} + 6'd1 : {1'b0, width_blocks} + 6'd1;
-      end
+      2'd1:    line_ends_part = line == 2'd1;
+      default: line_ends_part = line == 2'd3;
     endcase
   end
 
-  // Find the last line of each store in the packet
-  assign above_part_end = (part == 2'd2) ? (line == 2'd2) : (line == 2'd0);
-  assign left_part_end  = (part == 2'd2) ? (line == 2'd3) : (line == 2'd1);
-
-  assign line_words_left = line_words - line_words_done;
-  assign line_last_beat  = line_words_left <= 6'd4;
-  assign beat_words      = line_last_beat ? line_words_left[2:0] : 3'd4;
-  assign blocks_last     = {1'b0, block_index} == template_blocks - 5'd1;
+  assign line_to_left     = line[0];
+  assign above_part_end   = (part == 2'd2) ? (line == 2'd2) : (line == 2'd0);
+  assign left_part_end    = (part == 2'd2) ? (line == 2'd3) : (line == 2'd1);
+  assign beat_words       = line_last_beat ? words_left[2:0] : 3'd4;
+  assign words_after_beat = words_left - 6'd4;
+  assign set_above_words  = {template_blocks, 2'b00} + {1'b0, width_blocks, 1'b0} + 7'd5;
+  assign set_left_words   = {template_blocks, 2'b00} + {1'b0, height_blocks, 1'b0} + 7'd5;
 
   assign push_block = data_taken & line_is_blocks;
   assign push_above = data_taken & ~line_is_blocks & ~line_to_left;
   assign push_left  = data_taken & ~line_is_blocks & line_to_left;
 
+  // Load the beat into a free buffer entry whether or not it is valid
+  // Only the entry count follows the handshake, which keeps the stream's
+  // valid out of the enables of the wide buffer registers.
+  assign above_capture = ~expect_header & ~line_is_blocks & ~line_to_left & (above_entries != 2'd2);
+  assign left_capture  = ~expect_header & ~line_is_blocks & line_to_left & (left_entries != 2'd2);
+  assign block_capture = ~expect_header & line_is_blocks & (block_entries != 2'd2);
+
   // Space in the stores for a new set
+  // A set is sized in the cycle after its header and allocated in the next,
+  // and never in a cycle that releases one, so each free count takes one add.
   assign table_full   = entry_valid[table_tail];
   assign largest_fits = ~table_full & (above_free >= LARGEST_SET_WORDS) & (left_free >= LARGEST_SET_WORDS);
   assign set_fits     = ~table_full
-                      & (above_free >= {2'd0, set_above_words})
-                      & (left_free >= {2'd0, set_left_words});
-  assign allocate     = alloc_pending & set_fits;
+                      & (above_free >= {2'd0, alloc_above_words})
+                      & (left_free >= {2'd0, alloc_left_words});
   assign release_set  = set_release & entry_valid[table_head];
+  assign allocate     = alloc_pending & set_fits & ~release_set;
 
   // Follow the packet structure
   always_comb begin
@@ -230,44 +259,72 @@ module ciip_nbr_writer (
 
   always_ff @(posedge unit_clk) begin
     if (core_reset) begin
-      expect_header   <= 1'b1;
-      part            <= 2'd0;
-      line            <= 2'd0;
-      alloc_pending   <= 1'b0;
-      line_words_done <= 6'd0;
-      block_index     <= 4'd0;
+      expect_header <= 1'b1;
+      part          <= 2'd0;
+      line          <= 2'd0;
     end else begin
       expect_header <= expect_header_next;
       part          <= part_next;
       line          <= line_next;
-      if (allocate)
-        alloc_pending <= 1'b0;
-      if (beat_taken) begin
-        if (expect_header) begin
-          header_wcode    <= nbr_data[3:2];
-          header_hcode    <= nbr_data[5:4];
-          line_words_done <= 6'd0;
-          block_index     <= 4'd0;
-          if (part == 2'd0) begin
-            alloc_pending <= 1'b1;
-            current_set   <= table_tail;
-            above_pointer <= above_tail;
-            left_pointer  <= left_tail;
-          end
-        end else if (line_is_blocks) begin
-          block_index <= block_index + 4'd1;
-        end else begin
-          line_words_done <= line_last_beat ? 6'd0 : line_words_done + 6'd4;
-          if (line_to_left)
-            left_pointer <= left_pointer + {5'd0, beat_words};
-          else
-            above_pointer <= above_pointer + {5'd0, beat_words};
+    end
+  end
+
+  // Count the words and blocks of the current line
+  always_ff @(posedge unit_clk) begin
+    if (beat_taken) begin
+      if (expect_header) begin
+        header_wcode   <= nbr_data[3:2];
+        header_hcode   <= nbr_data[5:4];
+        words_left     <= first_line_words;
+        line_last_beat <= first_line_words <= 6'd4;
+        block_index    <= 4'd0;
+        blocks_last    <= 1'b0;
+        if (part == 2'd0) begin
+          current_set   <= table_tail;
+          above_pointer <= above_tail;
+          left_pointer  <= left_tail;
         end
+      end else if (line_is_blocks) begin
+        block_index <= block_index + 4'd1;
+        blocks_last <= {1'b0, block_index} + 5'd2 == template_blocks;
+      end else begin
+        if (line_last_beat) begin
+          words_left     <= next_line_words;
+          line_last_beat <= next_line_is_blocks | (next_line_words <= 6'd4);
+        end else begin
+          words_left     <= words_after_beat;
+          line_last_beat <= words_left <= 6'd8;
+        end
+        if (line_to_left)
+          left_pointer <= left_pointer + {5'd0, beat_words};
+        else
+          above_pointer <= above_pointer + {5'd0, beat_words};
       end
     end
   end
 
-  // Allocate and release sets in order
+  // Size and allocate each set, and release sets in order
+  always_ff @(posedge unit_clk) begin
+    if (core_reset) begin
+      sizing        <= 1'b0;
+      alloc_pending <= 1'b0;
+      admitted      <= 1'b0;
+    end else begin
+      if (beat_taken & expect_header & (part == 2'd0)) begin
+        sizing   <= 1'b1;
+        admitted <= largest_fits;
+      end
+      if (sizing) begin
+        sizing            <= 1'b0;
+        alloc_pending     <= 1'b1;
+        alloc_above_words <= set_above_words;
+        alloc_left_words  <= set_left_words;
+      end
+      if (allocate)
+        alloc_pending <= 1'b0;
+    end
+  end
+
   always_ff @(posedge unit_clk) begin
     if (core_reset) begin
       entry_valid <= 4'd0;
@@ -278,25 +335,23 @@ module ciip_nbr_writer (
       above_free  <= 9'd256;
       left_free   <= 9'd256;
     end else begin
-      above_free <= above_free
-                  - (allocate ? {2'd0, set_above_words} : 9'd0)
-                  + (release_set ? {2'd0, entry_above_words[table_head]} : 9'd0);
-      left_free  <= left_free
-                  - (allocate ? {2'd0, set_left_words} : 9'd0)
-                  + (release_set ? {2'd0, entry_left_words[table_head]} : 9'd0);
       if (release_set) begin
         entry_valid[table_head] <= 1'b0;
         table_head              <= table_head + 2'd1;
+        above_free              <= above_free + {2'd0, entry_above_words[table_head]};
+        left_free               <= left_free + {2'd0, entry_left_words[table_head]};
       end
       if (allocate) begin
         entry_valid[table_tail]       <= 1'b1;
         entry_above_base[table_tail]  <= above_tail;
         entry_left_base[table_tail]   <= left_tail;
-        entry_above_words[table_tail] <= set_above_words;
-        entry_left_words[table_tail]  <= set_left_words;
+        entry_above_words[table_tail] <= alloc_above_words;
+        entry_left_words[table_tail]  <= alloc_left_words;
         table_tail                    <= table_tail + 2'd1;
-        above_tail                    <= above_tail + {1'b0, set_above_words};
-        left_tail                     <= left_tail + {1'b0, set_left_words};
+        above_tail                    <= above_tail + {1'b0, alloc_above_words};
+        left_tail                     <= left_tail + {1'b0, alloc_left_words};
+        above_free                    <= above_free - {2'd0, alloc_above_words};
+        left_free                     <= left_free - {2'd0, alloc_left_words};
       end
     end
   end
@@ -342,15 +397,16 @@ module ciip_nbr_writer (
       above_pending     <= 1'b0;
     end else begin
       above_entries <= above_entries_next;
-      if (push_above) begin
+      if (above_capture) begin
         above_beat[above_write_index]           <= nbr_data;
         above_beat_addr[above_write_index]      <= above_pointer;
         above_beat_last_word[above_write_index] <= beat_words[1:0] - 2'd1;
         above_beat_set[above_write_index]       <= current_set;
         above_beat_part[above_write_index]      <= part;
         above_beat_marks[above_write_index]     <= line_last_beat & above_part_end;
-        above_write_index                       <= ~above_write_index;
       end
+      if (push_above)
+        above_write_index <= ~above_write_index;
       if (above_load) begin
         above_pending    <= 1'b1;
         above_write_addr <= above_beat_addr[above_read_index] + {6'd0, above_word};
@@ -383,15 +439,16 @@ module ciip_nbr_writer (
       left_pending     <= 1'b0;
     end else begin
       left_entries <= left_entries_next;
-      if (push_left) begin
+      if (left_capture) begin
         left_beat[left_write_index]           <= nbr_data;
         left_beat_addr[left_write_index]      <= left_pointer;
         left_beat_last_word[left_write_index] <= beat_words[1:0] - 2'd1;
         left_beat_set[left_write_index]       <= current_set;
         left_beat_part[left_write_index]      <= part;
         left_beat_marks[left_write_index]     <= line_last_beat & left_part_end;
-        left_write_index                      <= ~left_write_index;
       end
+      if (push_left)
+        left_write_index <= ~left_write_index;
       if (left_load) begin
         left_pending    <= 1'b1;
         left_write_addr <= left_beat_addr[left_read_index] + {6'd0, left_word};
@@ -423,12 +480,13 @@ module ciip_nbr_writer (
       block_pending     <= 1'b0;
     end else begin
       block_entries <= block_entries_next;
-      if (push_block) begin
+      if (block_capture) begin
         block_beat[block_write_index]       <= nbr_data;
         block_beat_addr[block_write_index]  <= {current_set, block_index};
         block_beat_marks[block_write_index] <= blocks_last;
-        block_write_index                   <= ~block_write_index;
       end
+      if (push_block)
+        block_write_index <= ~block_write_index;
       if (block_load) begin
         block_pending    <= 1'b1;
         block_write_addr <= block_beat_addr[block_read_index];
@@ -445,8 +503,8 @@ module ciip_nbr_writer (
   assign block_entries_next = block_entries + {1'b0, push_block} - {1'b0, pop_block};
 
   // Register the ready for the buffer that the next beat goes to
-  // A template header is taken at once, but its first line waits until the
-  // largest set would fit, or until the set's own size fits.
+  // A template header is taken at once, and its first line follows at once
+  // when the largest set would fit, or else once the set is allocated.
   always_comb begin
     ready_next = 1'b1;
     if (core_reset) begin
@@ -455,7 +513,7 @@ module ciip_nbr_writer (
       ready_next = 1'b1;
     end else if (beat_taken & expect_header & (part == 2'd0)) begin
       ready_next = largest_fits & (above_entries_next != 2'd2);
-    end else if (alloc_pending & ~set_fits) begin
+    end else if ((sizing | alloc_pending) & ~admitted & ~allocate) begin
       ready_next = 1'b0;
     end else if (part_next == 2'd0 && line_next == 2'd2) begin
       ready_next = block_entries_next != 2'd2;
@@ -474,7 +532,9 @@ module ciip_nbr_writer (
   end
 
   assign unit_active = core_reset
+                     | ~nbr_ready
                      | nbr_valid
+                     | sizing
                      | alloc_pending
                      | set_release
                      | (above_entries != 2'd0)
@@ -482,8 +542,7 @@ module ciip_nbr_writer (
                      | (block_entries != 2'd0)
                      | above_pending
                      | left_pending
-                     | block_pending
-                     | (nbr_ready ^ ready_next);
+                     | block_pending;
 
   ciip_clock_gate u_clock_gate (
     .clk         (clk),

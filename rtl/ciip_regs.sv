@@ -51,6 +51,8 @@ module ciip_regs (
   logic [2:0]  config_w_force;
   logic [31:0] scratch;
   logic        config_send_pending;
+  logic        config_reset_send;
+  logic        config_pending;
   logic        config_start;
   logic        config_write;
   logic        read_done;
@@ -107,14 +109,17 @@ module ciip_regs (
   // Send the configuration with held data
   // A transfer starts only when the previous one has fully returned to zero.
   // The restore flag tells the core that this transfer answers its request.
+  // The send after hresetn is not shown as pending until it starts, so that
+  // STATUS reads its reset value in the first cycle.
   assign config_start = ~config_request
                       & ~config_ack_synced
-                      & (config_send_pending | config_needed_synced);
+                      & (config_send_pending | config_reset_send | config_needed_synced);
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       config_request      <= 1'b0;
-      config_send_pending <= 1'b1;
+      config_send_pending <= 1'b0;
+      config_reset_send   <= 1'b1;
     end else begin
       if (config_start)
         config_request <= 1'b1;
@@ -124,8 +129,12 @@ module ciip_regs (
         config_send_pending <= 1'b1;
       else if (config_start)
         config_send_pending <= 1'b0;
+      if (config_start)
+        config_reset_send <= 1'b0;
     end
   end
+
+  assign config_pending = config_request | config_ack_synced | config_send_pending | config_write;
 
   always_ff @(posedge hclk) begin
     if (config_start) begin
@@ -168,7 +177,7 @@ module ciip_regs (
     case (word_addr)
       ADDR_ID:      read_value = ID_VALUE;
       ADDR_CONFIG:  read_value = {25'd0, config_w_force, 3'd0, config_fuse_en};
-      ADDR_STATUS:  read_value = {30'd0, config_request | config_ack_synced, config_needed_synced};
+      ADDR_STATUS:  read_value = {30'd0, config_pending, config_needed_synced};
       ADDR_SCRATCH: read_value = scratch;
       default:      read_value = 32'd0;
     endcase
