@@ -90,6 +90,7 @@ module ciip_nbr_writer (
   logic         largest_fits;
   logic         allocate;
   logic         release_set;
+  logic [1:0]   next_head;
 
   // line buffers and write registers for the two neighbor stores
   logic [159:0] above_beat [2];
@@ -159,9 +160,27 @@ module ciip_nbr_writer (
   logic [1:0]   above_entries_next;
   logic [1:0]   left_entries_next;
   logic [1:0]   block_entries_next;
-  logic         expect_header_next;
-  logic [1:0]   part_next;
-  logic [1:0]   line_next;
+  logic         expect_header_after;
+  logic [1:0]   part_after;
+  logic [1:0]   line_after;
+  logic [1:0]   header_wcode_after;
+  logic [1:0]   header_hcode_after;
+  logic [5:0]   words_left_after;
+  logic         line_last_beat_after;
+  logic [3:0]   block_index_after;
+  logic         blocks_last_after;
+  logic [7:0]   above_pointer_after;
+  logic [7:0]   left_pointer_after;
+  logic [1:0]   current_set_after;
+  logic         blocked;
+  logic         above_room_idle;
+  logic         left_room_idle;
+  logic         block_room_idle;
+  logic         above_room_taken;
+  logic         left_room_taken;
+  logic         block_room_taken;
+  logic         ready_idle;
+  logic         ready_taken;
   logic         ready_next;
 
   assign beat_taken = nbr_valid & nbr_ready;
@@ -238,21 +257,57 @@ module ciip_nbr_writer (
   assign release_set  = set_release & entry_valid[table_head];
   assign allocate     = alloc_pending & set_fits & ~release_set;
 
-  // Follow the packet structure
+  // Work out the parser state after a beat
+  // Every parser register loads its after-beat value when a beat is taken,
+  // so the stream's valid is only the last select on these paths.
   always_comb begin
-    expect_header_next = expect_header;
-    part_next          = part;
-    line_next          = line;
-    if (beat_taken) begin
-      if (expect_header) begin
-        expect_header_next = 1'b0;
-        line_next          = 2'd0;
-      end else if (line_is_blocks ? blocks_last : line_last_beat) begin
-        line_next = line + 2'd1;
-        if (line_ends_part) begin
-          expect_header_next = 1'b1;
-          part_next          = (part == 2'd2) ? 2'd0 : part + 2'd1;
-        end
+    expect_header_after  = expect_header;
+    part_after           = part;
+    line_after           = line;
+    header_wcode_after   = header_wcode;
+    header_hcode_after   = header_hcode;
+    words_left_after     = words_left;
+    line_last_beat_after = line_last_beat;
+    block_index_after    = block_index;
+    blocks_last_after    = blocks_last;
+    above_pointer_after  = above_pointer;
+    left_pointer_after   = left_pointer;
+    current_set_after    = current_set;
+    if (expect_header) begin
+      expect_header_after  = 1'b0;
+      line_after           = 2'd0;
+      header_wcode_after   = nbr_data[3:2];
+      header_hcode_after   = nbr_data[5:4];
+      words_left_after     = first_line_words;
+      line_last_beat_after = first_line_words <= 6'd4;
+      block_index_after    = 4'd0;
+      blocks_last_after    = 1'b0;
+      if (part == 2'd0) begin
+        current_set_after   = table_tail;
+        above_pointer_after = above_tail;
+        left_pointer_after  = left_tail;
+      end
+    end else if (line_is_blocks) begin
+      block_index_after = block_index + 4'd1;
+      blocks_last_after = {1'b0, block_index} + 5'd2 == template_blocks;
+    end else begin
+      if (line_last_beat) begin
+        words_left_after     = next_line_words;
+        line_last_beat_after = next_line_is_blocks | (next_line_words <= 6'd4);
+      end else begin
+        words_left_after     = words_after_beat;
+        line_last_beat_after = words_left <= 6'd8;
+      end
+      if (line_to_left)
+        left_pointer_after = left_pointer + {5'd0, beat_words};
+      else
+        above_pointer_after = above_pointer + {5'd0, beat_words};
+    end
+    if (~expect_header & (line_is_blocks ? blocks_last : line_last_beat)) begin
+      line_after = line + 2'd1;
+      if (line_ends_part) begin
+        expect_header_after = 1'b1;
+        part_after          = (part == 2'd2) ? 2'd0 : part + 2'd1;
       end
     end
   end
@@ -262,44 +317,24 @@ module ciip_nbr_writer (
       expect_header <= 1'b1;
       part          <= 2'd0;
       line          <= 2'd0;
-    end else begin
-      expect_header <= expect_header_next;
-      part          <= part_next;
-      line          <= line_next;
+    end else if (beat_taken) begin
+      expect_header <= expect_header_after;
+      part          <= part_after;
+      line          <= line_after;
     end
   end
 
-  // Count the words and blocks of the current line
   always_ff @(posedge unit_clk) begin
     if (beat_taken) begin
-      if (expect_header) begin
-        header_wcode   <= nbr_data[3:2];
-        header_hcode   <= nbr_data[5:4];
-        words_left     <= first_line_words;
-        line_last_beat <= first_line_words <= 6'd4;
-        block_index    <= 4'd0;
-        blocks_last    <= 1'b0;
-        if (part == 2'd0) begin
-          current_set   <= table_tail;
-          above_pointer <= above_tail;
-          left_pointer  <= left_tail;
-        end
-      end else if (line_is_blocks) begin
-        block_index <= block_index + 4'd1;
-        blocks_last <= {1'b0, block_index} + 5'd2 == template_blocks;
-      end else begin
-        if (line_last_beat) begin
-          words_left     <= next_line_words;
-          line_last_beat <= next_line_is_blocks | (next_line_words <= 6'd4);
-        end else begin
-          words_left     <= words_after_beat;
-          line_last_beat <= words_left <= 6'd8;
-        end
-        if (line_to_left)
-          left_pointer <= left_pointer + {5'd0, beat_words};
-        else
-          above_pointer <= above_pointer + {5'd0, beat_words};
-      end
+      header_wcode   <= header_wcode_after;
+      header_hcode   <= header_hcode_after;
+      words_left     <= words_left_after;
+      line_last_beat <= line_last_beat_after;
+      block_index    <= block_index_after;
+      blocks_last    <= blocks_last_after;
+      above_pointer  <= above_pointer_after;
+      left_pointer   <= left_pointer_after;
+      current_set    <= current_set_after;
     end
   end
 
@@ -356,6 +391,19 @@ module ciip_nbr_writer (
     end
   end
 
+  // Keep the oldest set's bases in registers for the engine's address adds
+  assign next_head = release_set ? table_head + 2'd1 : table_head;
+
+  always_ff @(posedge unit_clk) begin
+    if (allocate && table_tail == next_head) begin
+      set_above_base <= above_tail;
+      set_left_base  <= left_tail;
+    end else begin
+      set_above_base <= entry_above_base[next_head];
+      set_left_base  <= entry_left_base[next_head];
+    end
+  end
+
   // Mark the parts of each set as their last words land
   always_ff @(posedge unit_clk) begin
     for (int s = 0; s < 4; s++) begin
@@ -379,8 +427,6 @@ module ciip_nbr_writer (
   assign set_parts      = entry_above_done[table_head]
                         & entry_left_done[table_head]
                         & {2'b11, entry_blocks_done[table_head]};
-  assign set_above_base = entry_above_base[table_head];
-  assign set_left_base  = entry_left_base[table_head];
   assign set_tmpl_base  = {table_head, 4'd0};
 
   // Above line buffer
@@ -504,25 +550,50 @@ module ciip_nbr_writer (
 
   // Register the ready for the buffer that the next beat goes to
   // A template header is taken at once, and its first line follows at once
-  // when the largest set would fit, or else once the set is allocated.
+  // when the largest set would fit, or else once the set is allocated. The
+  // ready is worked out both for a taken beat and for none, and the stream's
+  // valid picks one.
+  assign blocked = (sizing | alloc_pending) & ~admitted & ~allocate;
+
+  assign above_room_idle  = above_entries - {1'b0, pop_above} != 2'd2;
+  assign left_room_idle   = left_entries - {1'b0, pop_left} != 2'd2;
+  assign block_room_idle  = block_entries - {1'b0, pop_block} != 2'd2;
+  assign above_room_taken = above_entries + {1'b0, ~expect_header & ~line_is_blocks & ~line_to_left}
+                          - {1'b0, pop_above} != 2'd2;
+  assign left_room_taken  = left_entries + {1'b0, ~expect_header & ~line_is_blocks & line_to_left}
+                          - {1'b0, pop_left} != 2'd2;
+  assign block_room_taken = block_entries + {1'b0, ~expect_header & line_is_blocks}
+                          - {1'b0, pop_block} != 2'd2;
+
   always_comb begin
-    ready_next = 1'b1;
-    if (core_reset) begin
-      ready_next = 1'b0;
-    end else if (expect_header_next) begin
-      ready_next = 1'b1;
-    end else if (beat_taken & expect_header & (part == 2'd0)) begin
-      ready_next = largest_fits & (above_entries_next != 2'd2);
-    end else if ((sizing | alloc_pending) & ~admitted & ~allocate) begin
-      ready_next = 1'b0;
-    end else if (part_next == 2'd0 && line_next == 2'd2) begin
-      ready_next = block_entries_next != 2'd2;
-    end else if (line_next[0]) begin
-      ready_next = left_entries_next != 2'd2;
-    end else begin
-      ready_next = above_entries_next != 2'd2;
-    end
+    if (expect_header)
+      ready_idle = 1'b1;
+    else if (blocked)
+      ready_idle = 1'b0;
+    else if (line_is_blocks)
+      ready_idle = block_room_idle;
+    else if (line_to_left)
+      ready_idle = left_room_idle;
+    else
+      ready_idle = above_room_idle;
   end
+
+  always_comb begin
+    if (expect_header_after)
+      ready_taken = 1'b1;
+    else if (expect_header & (part == 2'd0))
+      ready_taken = largest_fits & above_room_taken;
+    else if (blocked)
+      ready_taken = 1'b0;
+    else if (part_after == 2'd0 && line_after == 2'd2)
+      ready_taken = block_room_taken;
+    else if (line_after[0])
+      ready_taken = left_room_taken;
+    else
+      ready_taken = above_room_taken;
+  end
+
+  assign ready_next = ~core_reset & (beat_taken ? ready_taken : ready_idle);
 
   always_ff @(posedge unit_clk) begin
     if (core_reset)
