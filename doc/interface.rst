@@ -300,7 +300,10 @@ the derived blend weight.
 
 CORE_RESET is 1 from the time the core enters reset until it has received
 its configuration after the reset. CONFIG_PENDING is 1 while a configuration
-transfer to the core is in flight.
+transfer to the core is in flight, from the data phase of the ``CONFIG``
+write on, so a read right behind the write sees it. During a core reset
+``STATUS`` reads 0x3, because the configuration waiting for the core counts as
+pending.
 
 The core keeps its own copy of ``CONFIG``. The register block sends the
 whole register to the core after every write of it, after ``hresetn``, and
@@ -363,9 +366,12 @@ Outcomes of meeting requests
      - The core ends with the second value. It may never see the first.
    * - A ``CU_DONE`` read as a CU completes
      - The read returns the count before or after that CU. The order is free.
-   * - A ``CU_DONE`` read while ``rst_n`` is low, or ``rst_n`` falling during
-       the read
-     - ERROR response
+   * - A ``CU_DONE`` read while the core is in reset, or ``rst_n`` falling
+       during the read
+     - ERROR response. The core's answer is held four ``hclk`` cycles before
+       it is returned, so that a reset can still end the read. If ``rst_n``
+       falls in the last three ``hclk`` cycles of the read, the read returns
+       OKAY with the count from before the reset.
    * - ``pred_ready`` low for a long time
      - The engine stalls with no loss. The neighbor, inter and command streams
        back up as their stores and queue fill.
