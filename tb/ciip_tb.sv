@@ -774,12 +774,7 @@ module ciip_tb;
         u_ahb.check(ID, ID_VALUE, "ID during core reset");
         u_ahb.write(SCRATCH, 32'h5ca1ab1e);
         u_ahb.check(SCRATCH, 32'h5ca1ab1e, "SCRATCH during core reset");
-        begin
-          logic [31:0] status;
-          u_ahb.read(STATUS, status);
-          if (status[0] !== 1'b1)
-            fail($sformatf("STATUS 0x%08h during core reset, CORE_RESET is not 1", status));
-        end
+        u_ahb.check(STATUS, 32'h00000003, "STATUS during core reset");
         u_ahb.write(CONFIG, config_of(other_cu));
         u_ahb.check(CONFIG, config_of(other_cu), "CONFIG written during core reset");
         done = 1'b1;
@@ -907,9 +902,7 @@ module ciip_tb;
     wait_cycles(8);
     u_ahb.reset_release();
     u_ahb.check(ID, ID_VALUE, "ID with the core in reset");
-    u_ahb.read(STATUS, data);
-    if (data[0] !== 1'b1)
-      fail($sformatf("STATUS 0x%08h with the core in reset, CORE_RESET is not 1", data));
+    u_ahb.check(STATUS, 32'h00000003, "STATUS with the core in reset");
     u_ahb.check_error(CU_DONE, "CU_DONE read with rst_n low");
     @(negedge clk);
     rst_n = 1'b1;
@@ -1010,6 +1003,7 @@ module ciip_tb;
         wait_cycles(10);
         u_ahb.check_error(CU_DONE, "CU_DONE read with rst_n low");
         u_ahb.check(SCRATCH, 32'h13579bdf, "SCRATCH during core reset");
+        u_ahb.check(STATUS, 32'h00000003, "STATUS during core reset");
       end
     join
     wait_config("core reset");
