@@ -22,10 +22,10 @@ endef
 $(FLOW_HASHES)/synth: FORCE
 	$(call content-hash,$(RTL_FILES) tools/synth.tcl $(FLOW_CONSTRAINTS))
 
-$(FLOW_HASHES)/floorplan: FORCE
+$(FLOW_HASHES)/floorplan: $(FLOW_RESULTS)/1_synth.odb FORCE
 	$(call content-hash,$(SYNTH_NETLIST) $(FLOW_SETTINGS))
 
-$(FLOW_HASHES)/place: FORCE
+$(FLOW_HASHES)/place: $(FLOW_RESULTS)/2_floorplan.def FORCE
 	$(call content-hash,$(FLOW_RESULTS)/2_floorplan.def $(FLOW_SETTINGS))
 
 # Synthesis, then the netlist as the flow's first database
@@ -45,14 +45,14 @@ $(FLOW_RESULTS)/1_synth.odb: $(SYNTH_NETLIST)
 # Outline, keep-out, scan flops, macros, taps, power grid and ports
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
 
-$(FLOW_RESULTS)/2_floorplan.def: $(FLOW_HASHES)/floorplan | synth
+$(FLOW_RESULTS)/2_floorplan.def: $(FLOW_HASHES)/floorplan
 	$(call layout,do-floorplan)
 	$(call write_def,$(FLOW_RESULTS)/2_floorplan.odb,$@)
 
 # Global and detailed placement, timing-driven at the slow corner
 place: $(FLOW_RESULTS)/3_place.def
 
-$(FLOW_RESULTS)/3_place.def: $(FLOW_HASHES)/place | floorplan
+$(FLOW_RESULTS)/3_place.def: $(FLOW_HASHES)/place
 	$(call layout,do-place)
 	$(call write_def,$(FLOW_RESULTS)/3_place.odb,$@)
 
