@@ -5,3 +5,5 @@ r2a,29325db,medium effort,place,-460.5,-705042,not repaired,not routed,not route
 r2b,29325db,FAx1 barred,place,-448.5,-648688,not repaired,not routed,not routed,123875,17663,243.0 x 194.4,61.7 start / 63.8 placed,r2_synthesis_effort.rst
 r2c,29325db,high effort,place,-409.6,-713191,not repaired,not routed,not routed,110353,16153,237.6 x 190.08,61.1 start / 63.3 placed,r2_synthesis_effort.rst
 r3,29325db,high effort and setup repair after placement,place,-258.5,-475787,not repaired,not routed,not routed,110599,15891,237.6 x 190.08,61.1 start / 62.7 placed,r3_placement_repair.rst
+r4a,be21742,high effort and setup repair after placement,place,-105.4,-135170,not repaired,not routed,not routed,116542,16389,240.3 x 192.24,60.7 start / 62.4 placed,r4_unused_cells.rst
+r4b,be21742,as r4a with the unused small cells barred in every repair,place,-89.4,-126844,not repaired,not routed,not routed,116318,16845,240.3 x 192.24,60.7 start / 63.4 placed,r4_unused_cells.rst
