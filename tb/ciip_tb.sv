@@ -326,8 +326,17 @@ module ciip_tb;
   // Load one case and derive the stream offsets of each CU
   task automatic load_case(input string name);
     case_name = name;
+    // Clear the vectors, so that a beat offered past the end of a stream
+    // is defined
     for (int i = 0; i <= MAX_CUS; i++)
       cu_words[i] = '0;
+    for (int i = 0; i < 2 * MAX_CUS; i++)
+      cmd_beats[i] = '0;
+    for (int i = 0; i < MAX_BEATS; i++) begin
+      nbr_beats[i] = '0;
+      inter_beats[i] = '0;
+      pred_beats[i] = '0;
+    end
     $readmemh({"tests/cases/", name, ".cu.hex"}, cu_words);
     $readmemh({"tests/cases/", name, ".cmd.hex"}, cmd_beats);
     $readmemh({"tests/cases/", name, ".nbr.hex"}, nbr_beats);
