@@ -254,15 +254,37 @@ foreach flop $flops {
 verdict scan-flops [expr {[llength $plain] == 0 && $open_enable == 0 && [llength $flops] > 0}] \
   "[llength $flops] scan flops, [llength $plain] plain registers, $open_enable with the enable open"
 
-# Follow each chain from its scan input through buffers and flops to its scan output
-proc next_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
+# Follow each chain from its scan input to the next scan input or to its scan output,
+# through any buffers and inverters that repair put on the way
+proc next_in_chain {net end_port} {
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $end_port} {
+        return end
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        return $inst
+      }
+      if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend queue [$out getNet]
+          }
+        }
+      }
     }
   }
-  return $loads
+  return ""
 }
 if {$stitched == 0} {
   puts [format "%-4s %-14s %s" NOTE chains "not judged: the chains are not stitched yet (no scan input is joined)"]
@@ -273,41 +295,22 @@ if {$stitched == 0} {
     if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> chain]} continue
     set net [$bterm getNet]
     set length 0
-    set end ""
-    set steps 0
-    while {$net ne "NULL" && $steps < 5000} {
-      incr steps
-      if {[lsearch -exact [lmap term [$net getBTerms] {$term getName}] "scan_out\[$chain\]"] >= 0} {
-        set end "scan_out\[$chain\]"
-        break
-      }
-      set following "NULL"
-      foreach iterm [next_loads $net] {
-        set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        if {[string match SDFH* [[$inst getMaster] getName]] && $pin eq "SI"} {
-          incr length
-          set following [[$inst findITerm QN] getNet]
-          break
-        }
-        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [llength [next_loads $net]] == 1} {
-          foreach out [$inst getITerms] {
-            if {[$out isOutputSignal]} {
-              set following [$out getNet]
-            }
-          }
-        }
-      }
-      set net $following
+    set step ""
+    while {$net ne "NULL" && $length <= [llength $flops]} {
+      set step [next_in_chain $net "scan_out\[$chain\]"]
+      if {$step eq "" || $step eq "end"} break
+      incr length
+      set net [[$step findITerm QN] getNet]
     }
-    if {$end eq ""} {
-      lappend broken "chain $chain"
+    if {$step ne "end"} {
+      lappend broken "chain $chain after $length flops"
     }
     lappend lengths $length
   }
   set longest [tcl::mathfunc::max {*}$lengths]
-  verdict chains [expr {[llength $broken] == 0 && $longest <= 450}] \
-    "[llength $lengths] chains, longest $longest flops (at most 450), [tcl::mathop::+ {*}$lengths] of [llength $flops] flops on them: [expr {[llength $broken] ? $broken : {all reach their scan output}}]"
+  set covered [tcl::mathop::+ {*}$lengths]
+  verdict chains [expr {[llength $broken] == 0 && $longest <= 450 && $covered == [llength $flops]}] \
+    "[llength $lengths] chains, longest $longest flops (at most 450), $covered of [llength $flops] flops on them: [expr {[llength $broken] ? [lrange $broken 0 4] : {all reach their scan output}}]"
 }
 
 # Report the verdict
