@@ -2,7 +2,7 @@ Tuskegee-CIIP floorplan and clocking
 ====================================
 
 Tuskegee-CIIP is hardened as one flat macro, ``ciip_top``, with ten SRAMs and about
-100,000 standard cells in ASAP7. The decoder places it three times in an array, so
+105,000 standard cells in ASAP7. The decoder places it three times in an array, so
 its outline, pin pattern and supply pins are the same in every position. The layout
 is built by OpenROAD-flow-scripts with the settings in ``flow/config.mk`` and the
 project's own hooks in ``flow/``. This guide explains how each part of the floorplan
@@ -26,25 +26,25 @@ whole placement sites (0.054 um) and whole M4 tracks (0.048 um).
 
    * - Quantity
      - Value
-   * - Synthesized cells (RTL 29325db)
-     - 99,826, of which 16,418 registers
+   * - Synthesized cells (RTL be21742)
+     - 104,866, of which 16,725 registers
    * - Cell area with scan flops
-     - 15,179.0 um2
+     - 15,623.6 um2
    * - Macro area (ten SRAMs)
      - 11,539.1 um2
    * - Die
-     - 237.6 x 190.08 um
+     - 240.3 x 192.24 um
    * - Core
-     - 235.44 x 187.92 um, 44,243.9 um2
+     - 238.14 x 190.08 um, 45,265.6 um2
    * - Keep-out inside the core
      - 22.92 x 22.92 um, 525.3 um2
    * - Starting utilization
-     - 61.1% (the next smaller step gives 62.6%)
+     - 60.7% (the next smaller step gives 62.1%)
 
 The outline step (``flow/outline.tcl``) computes this from the netlist at every run,
 so the die follows the RTL until the outline is frozen. The plan's estimate was
 11,000 um2 of cells and a core near 216 x 173 um. The RTL has about 40% more cell
-area than that, which makes each side about 10% longer.
+area than that, which makes each side about 11% longer.
 
 The keep-out is a 24 x 24 um square at the northeast corner of the die, where the
 chip's process monitor sits in each array position. It is a placement blockage and a
@@ -83,15 +83,15 @@ with its own taps.
    * - Neighbor stores, above and left
      - ``u_nbr_writer.u_above_store``, ``u_left_store``
      - MY, R0
-     - (72.25, 146.88), (106.27, 146.88)
+     - (74.95, 149.04), (108.97, 149.04)
    * - Reconstructed-template store
      - ``u_nbr_writer.u_recon_tmpl_store``
      - R0
-     - (140.29, 140.40)
+     - (142.99, 142.56)
    * - Output reorder pair
      - ``u_engine.u_output.g_memory[0]``, ``g_memory[1]``
      - MY, R0
-     - (185.76, 118.80), (219.78, 118.80)
+     - (188.46, 120.96), (222.48, 120.96)
 
 The inter stream enters on the west edge, so the four window memories form two facing
 pairs in the southwest, mirrored then unmirrored, with the inter writer's packing and
@@ -137,17 +137,17 @@ M4 and M6 in turn, and the north and south edges use M5.
    * - North
      - ``nbr_valid``, ``nbr_ready``, ``nbr_data[0]`` to ``[159]``
      - M5
-     - x 72.59 to 173.24, over the neighbor and template stores
+     - x 75.28 to 175.93, over the neighbor and template stores
    * - North
      - ``hclk``, ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
        ``hwdata``, ``hready``, ``hreadyout``, ``hresp``, ``hrdata``
      - M5
-     - x 175.79 to 211.40, west of the keep-out
+     - x 178.48 to 214.14, west of the keep-out
    * - South
-     - ``scan_in[i]``, ``scan_out[i]`` for chains 0 to 15, then ``scan_en``, ``clk``,
-       ``rst_n``, then chains 16 to 31
+     - ``scan_in[i]``, ``scan_out[i]`` for the first half of the chains, then
+       ``scan_en``, ``clk``, ``rst_n``, then the second half
      - M5
-     - x 4.76 to 232.86, the clock at 118.81
+     - x 4.24 to 236.12, the clock at 120.49
 
 Each prediction port sits on the east edge at the same height and on the same layer as
 the inter port of the same name and bit (``pred_data[n]`` and ``inter_data[n]``,
