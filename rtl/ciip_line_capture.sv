@@ -49,9 +49,13 @@ module ciip_line_capture (
     end
   end
 
+  // Decode the group instead of indexing by it. A variable part-select write
+  // becomes a shift by a negative amount in emitted netlists, which Verilator
+  // evaluates wrongly.
   always_ff @(posedge clk) begin
-    if (group_write)
-      raw[40*group +: 40] <= group_data;
+    for (int g = 0; g < 36; g++)
+      if (group_write && group == 6'(g))
+        raw[40*g +: 40] <= group_data;
     if (valid)
       previous <= word_data;
   end
