@@ -7,7 +7,11 @@ FLOW_HASHES = $(FLOW_BUILD)/hashes
 SYNTH_NETLIST = $(FLOW_BUILD)/synth/ciip_top.v
 RTL_FILES = $(sort $(wildcard rtl/*.sv))
 FLOW_CONSTRAINTS = constraints/ciip_flow.sdc constraints/ciip_func.sdc
-FLOW_SETTINGS = flow/config.mk $(sort $(wildcard flow/*.tcl)) $(FLOW_CONSTRAINTS)
+FLOORPLAN_HOOKS = flow/floorplan_start.tcl flow/outline.tcl flow/footprint.tcl flow/scan_swap.tcl \
+  flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pins.tcl flow/layer_rc.tcl
+PLACE_HOOKS = flow/place_repair.tcl flow/scan_stitch.tcl
+FLOW_SETTINGS = flow/config.mk $(FLOORPLAN_HOOKS) $(FLOW_CONSTRAINTS)
+PLACE_SETTINGS = $(FLOW_SETTINGS) $(PLACE_HOOKS)
 
 .PHONY: synth floorplan place check-floorplan early FORCE
 
@@ -26,7 +30,7 @@ $(FLOW_HASHES)/floorplan: $(FLOW_RESULTS)/1_synth.odb FORCE
 	$(call content-hash,$(SYNTH_NETLIST) $(FLOW_SETTINGS))
 
 $(FLOW_HASHES)/place: $(FLOW_RESULTS)/2_floorplan.def FORCE
-	$(call content-hash,$(FLOW_RESULTS)/2_floorplan.def $(FLOW_SETTINGS))
+	$(call content-hash,$(FLOW_RESULTS)/2_floorplan.def $(PLACE_SETTINGS))
 
 # Synthesis, then the netlist as the flow's first database
 synth: $(FLOW_RESULTS)/1_synth.odb
