@@ -12,10 +12,9 @@ module ciip_blend #(
   input  logic [TAG_WIDTH-1:0] block_tag,
   input  logic [159:0]         block,
 
-  input  logic [3:0][5:0]      fusion_weight,
-  input  logic [3:0][6:0]      second_weight,
-  input  logic [3:0][2:0]      blend_weight,
-  input  logic [3:0][3:0]      inter_weight,
+  input  logic [7:0][3:0]      fusion_quotient,
+  input  logic [7:0][2:0]      blend_weight,
+  input  logic [7:0][2:0]      inter_weight,
   input  logic [479:0]         window_data,
 
   output logic                 tile_valid,
@@ -30,7 +29,7 @@ module ciip_blend #(
   logic [15:0]          first [16];
   logic [159:0]         intra;
   logic [159:0]         intra_q;
-  logic [159:0]         inter_q;
+  logic [12:0]          inter_part [16];
   logic                 intra_valid;
   logic [TAG_WIDTH-1:0] tag_q;
   logic [159:0]         blended;
@@ -43,22 +42,26 @@ module ciip_blend #(
   );
 
   // Weigh the first pass of a fused pair as it arrives
+  // The weights are w1 = 32 + q and w2 = 32 - q, so each pass adds its
+  // sample times 32 and plus or minus q times the sample.
   always_ff @(posedge unit_clk) begin
     if (block_valid && block_pass == PASS_FIRST)
       for (int s = 0; s < 16; s++)
-        first[s] <= 16'(fusion_weight[s/4]) * 16'(block[10*s +: 10]) + 16'd32;
+        first[s] <= {block[10*s +: 10], 5'd0} + 16'(fusion_quotient[s/2]) * 16'(block[10*s +: 10]) + 16'd32;
   end
 
   // Fuse with the second pass, (w1 * P1 + w2 * P2 + 32) >> 6
   always_comb begin
     for (int s = 0; s < 16; s++) begin
       logic [16:0] weighted;
-      weighted = 17'(first[s]) + 17'(second_weight[s/4]) * 17'(block[10*s +: 10]);
+      weighted = 17'(first[s]) + {2'd0, block[10*s +: 10], 5'd0}
+               - 17'(fusion_quotient[s/2]) * 17'(block[10*s +: 10]);
       intra[10*s +: 10] = (block_pass == PASS_SECOND) ? weighted[15:6] : block[10*s +: 10];
     end
   end
 
-  // Take the inter tile from its window word in the same cycle
+  // Take the inter tile from its window word in the same cycle, weighted
+  // with its rounding constant
   always_ff @(posedge unit_clk) begin
     if (core_reset)
       intra_valid <= 1'b0;
@@ -66,7 +69,8 @@ module ciip_blend #(
       intra_valid <= block_valid & (block_pass != PASS_FIRST);
     if (block_valid) begin
       intra_q <= intra;
-      inter_q <= window_data[160*block_slot +: 160];
+      for (int s = 0; s < 16; s++)
+        inter_part[s] <= 13'(inter_weight[s/2]) * 13'(window_data[160*block_slot + 10*s +: 10]) + 13'd4;
       tag_q   <= block_tag;
     end
   end
@@ -75,8 +79,7 @@ module ciip_blend #(
   always_comb begin
     for (int s = 0; s < 16; s++) begin
       logic [13:0] mixed;
-      mixed = 14'(blend_weight[s/4]) * 14'(intra_q[10*s +: 10])
-            + 14'(inter_weight[s/4]) * 14'(inter_q[10*s +: 10]) + 14'd4;
+      mixed = 14'(blend_weight[s/2]) * 14'(intra_q[10*s +: 10]) + 14'(inter_part[s]);
       blended[10*s +: 10] = mixed[12:3];
     end
   end

@@ -195,15 +195,19 @@ module ciip_engine #(
   pass_tag_t    tag_fetch;
   pass_tag_t    tag_taps;
   pass_tag_t    tag_product;
+  pass_tag_t    tag_sum;
   pass_tag_t    tag_result;
   logic [5:0]   recon_addr_geometry;
   logic [5:0]   recon_addr_fetch;
+  logic [5:0]   recon_addr_taps;
   logic [5:0]   inter_addr_geometry;
   logic [5:0]   inter_addr_fetch;
+  logic [5:0]   inter_addr_taps;
   logic [7:0]   window_addr_geometry;
   logic [7:0]   window_addr_fetch;
+  logic [7:0]   window_addr_taps;
   logic         release_pending;
-  logic         tile_pass_fetch;
+  logic         tile_pass_taps;
 
   // costs and weights
   logic         intra_satd_valid;
@@ -218,10 +222,9 @@ module ciip_engine #(
   logic         decision_valid;
   logic         fused;
   logic         inter_done;
-  logic [3:0][5:0] fusion_weight;
-  logic [3:0][6:0] second_weight;
-  logic [3:0][2:0] blend_weight;
-  logic [3:0][3:0] inter_weight;
+  logic [7:0][3:0] fusion_quotient;
+  logic [7:0][2:0] blend_weight;
+  logic [7:0][2:0] inter_weight;
 
   // blend and output
   logic         tile_valid;
@@ -528,7 +531,7 @@ module ciip_engine #(
   ciip_clock_gate u_tag_clock_gate (
     .clk         (clk),
     .enable      (core_reset | tag_issue.valid | tag_geometry.valid | tag_fetch.valid | tag_taps.valid
-                  | tag_product.valid | tag_result.valid | release_pending | inter_release
+                  | tag_product.valid | tag_sum.valid | tag_result.valid | release_pending | inter_release
                   | recon_tmpl_read | inter_tmpl_read | window_read),
     .test_enable (scan_en),
     .gated_clk   (tag_clk)
@@ -540,20 +543,25 @@ module ciip_engine #(
       tag_fetch.valid    <= 1'b0;
       tag_taps.valid     <= 1'b0;
       tag_product.valid  <= 1'b0;
+      tag_sum.valid      <= 1'b0;
       tag_result.valid   <= 1'b0;
     end else begin
       tag_geometry <= tag_issue;
       tag_fetch    <= tag_geometry;
       tag_taps     <= tag_fetch;
       tag_product  <= tag_taps;
-      tag_result   <= tag_product;
+      tag_sum      <= tag_product;
+      tag_result   <= tag_sum;
     end
     recon_addr_geometry  <= issue_recon_addr;
     recon_addr_fetch     <= recon_addr_geometry;
+    recon_addr_taps      <= recon_addr_fetch;
     inter_addr_geometry  <= issue_inter_addr;
     inter_addr_fetch     <= inter_addr_geometry;
+    inter_addr_taps      <= inter_addr_fetch;
     window_addr_geometry <= issue_window_addr;
     window_addr_fetch    <= window_addr_geometry;
+    window_addr_taps     <= window_addr_fetch;
   end
 
   // Read the template stores two cycles ahead of the lane results
@@ -562,16 +570,16 @@ module ciip_engine #(
       recon_tmpl_read <= 1'b0;
       inter_tmpl_read <= 1'b0;
     end else begin
-      recon_tmpl_read <= tag_fetch.valid & tag_fetch.last_half
-                       & ((tag_fetch.pass_class == CLASS_TEMPLATE) | (tag_fetch.pass_class == CLASS_INTER));
-      inter_tmpl_read <= tag_fetch.valid & (tag_fetch.pass_class == CLASS_INTER);
+      recon_tmpl_read <= tag_taps.valid & tag_taps.last_half
+                       & ((tag_taps.pass_class == CLASS_TEMPLATE) | (tag_taps.pass_class == CLASS_INTER));
+      inter_tmpl_read <= tag_taps.valid & (tag_taps.pass_class == CLASS_INTER);
     end
-    recon_tmpl_addr <= recon_addr_fetch;
-    inter_tmpl_addr <= inter_addr_fetch;
+    recon_tmpl_addr <= recon_addr_taps;
+    inter_tmpl_addr <= inter_addr_taps;
   end
 
   // Read the inter tile two cycles ahead of the lane result of its last pass
-  assign tile_pass_fetch = (tag_fetch.pass_class != CLASS_TEMPLATE) & (tag_fetch.pass_class != CLASS_INTER);
+  assign tile_pass_taps = (tag_taps.pass_class != CLASS_TEMPLATE) & (tag_taps.pass_class != CLASS_INTER);
 
   always_ff @(posedge tag_clk) begin
     if (core_reset) begin
@@ -579,12 +587,12 @@ module ciip_engine #(
       release_pending <= 1'b0;
       inter_release   <= 1'b0;
     end else begin
-      window_read     <= tag_fetch.valid & tag_fetch.last_half & tile_pass_fetch & (tag_fetch.pass != PASS_FIRST);
-      release_pending <= tag_fetch.valid & tag_fetch.last_half & tile_pass_fetch & tag_fetch.cu_last
-                       & (tag_fetch.pass != PASS_FIRST);
+      window_read     <= tag_taps.valid & tag_taps.last_half & tile_pass_taps & (tag_taps.pass != PASS_FIRST);
+      release_pending <= tag_taps.valid & tag_taps.last_half & tile_pass_taps & tag_taps.cu_last
+                       & (tag_taps.pass != PASS_FIRST);
       inter_release   <= release_pending;
     end
-    window_addr <= window_addr_fetch;
+    window_addr <= window_addr_taps;
   end
 
   // Template SATD of the intra modes
@@ -638,8 +646,7 @@ module ciip_engine #(
     .decision_valid    (decision_valid),
     .fused             (fused),
     .inter_done        (inter_done),
-    .fusion_weight     (fusion_weight),
-    .second_weight     (second_weight),
+    .fusion_quotient   (fusion_quotient),
     .blend_weight      (blend_weight),
     .inter_weight      (inter_weight)
   );
@@ -656,8 +663,7 @@ module ciip_engine #(
     .block_tag     ({tag_result.path, tag_result.column, tag_result.row_code, tag_result.row_end,
                      tag_result.cu_last}),
     .block         (lane_result),
-    .fusion_weight (fusion_weight),
-    .second_weight (second_weight),
+    .fusion_quotient (fusion_quotient),
     .blend_weight  (blend_weight),
     .inter_weight  (inter_weight),
     .window_data   (window_data),

@@ -67,12 +67,14 @@ module ciip_lane #(
   logic [7:0]         coefficient_q [4];
   logic               planar_q;
   logic [3:0]         shift_t;
-  logic signed [19:0] product [4];
-  logic signed [20:0] partial [2];
-  logic signed [20:0] partial_q [2];
+  logic signed [18:0] product [4];
+  logic signed [18:0] product_q [4];
   logic               planar_m;
   logic [3:0]         shift_m;
   logic signed [21:0] total;
+  logic signed [21:0] total_q;
+  logic               planar_s;
+  logic [3:0]         shift_s;
   logic [9:0]         planar_sample;
 
   // Cubic interpolation filter fC
@@ -214,37 +216,43 @@ module ciip_lane #(
     shift_t       <= shift;
   end
 
-  // Multiply and add in pairs
+  // Multiply each tap
   // Every filter row and every planar weight set sums to twice the rounding
   // constant, so each tap enters as 2r + 1 and the result is shifted one bit
   // further, which rounds without an added constant.
   always_comb begin
     for (int t = 0; t < 4; t++)
-      product[t] = $signed(coefficient_q[t]) * $signed({1'b0, tap_q[t], 1'b1});
-    partial[0] = 21'(product[0]) + 21'(product[1]);
-    partial[1] = 21'(product[2]) + 21'(product[3]);
+      product[t] = 19'($signed(coefficient_q[t]) * $signed({1'b0, tap_q[t], 1'b1}));
   end
 
   always_ff @(posedge clk) begin
-    partial_q <= partial;
+    product_q <= product;
     planar_m  <= planar_q;
     shift_m   <= shift_t;
   end
 
-  // Scale, and clip the angular and DC results
-  // Planar weights sum to the divisor, so only the filter can leave the range.
-  assign total         = 22'(partial_q[0]) + 22'(partial_q[1]);
-  assign planar_sample = 10'(total >>> (shift_m + 4'd1));
+  // Add the four products
+  assign total = 22'(product_q[0]) + 22'(product_q[1]) + 22'(product_q[2]) + 22'(product_q[3]);
 
   always_ff @(posedge clk) begin
-    if (planar_m)
+    total_q  <= total;
+    planar_s <= planar_m;
+    shift_s  <= shift_m;
+  end
+
+  // Scale, and clip the angular and DC results
+  // Planar weights sum to the divisor, so only the filter can leave the range.
+  assign planar_sample = 10'(total_q >>> (shift_s + 4'd1));
+
+  always_ff @(posedge clk) begin
+    if (planar_s)
       sample <= planar_sample;
-    else if (total[21])
+    else if (total_q[21])
       sample <= 10'd0;
-    else if (total[20:17] != 4'd0)
+    else if (total_q[20:17] != 4'd0)
       sample <= 10'd1023;
     else
-      sample <= total[16:7];
+      sample <= total_q[16:7];
   end
 
 endmodule

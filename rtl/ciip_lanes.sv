@@ -41,8 +41,9 @@ module ciip_lanes #(
   logic        tap_valid;
   logic        product_valid;
   logic        sum_valid;
+  logic        total_valid;
   logic        output_valid;
-  logic [3:0]  half_pipe;
+  logic [4:0]  half_pipe;
 
   // Pass parameters, one register set per group of four lanes
   logic [1:0]  tap_kind [GROUPS];
@@ -60,7 +61,8 @@ module ciip_lanes #(
 
   logic [10*LANES-1:0] lane_sample;
 
-  assign unit_active = core_reset | block_valid | tap_valid | product_valid | sum_valid | output_valid;
+  assign unit_active = core_reset | block_valid | tap_valid | product_valid | sum_valid | total_valid
+                     | output_valid;
 
   ciip_clock_gate u_clock_gate (
     .clk         (clk),
@@ -75,14 +77,16 @@ module ciip_lanes #(
       tap_valid     <= 1'b0;
       product_valid <= 1'b0;
       sum_valid     <= 1'b0;
+      total_valid   <= 1'b0;
       output_valid  <= 1'b0;
     end else begin
       tap_valid     <= block_valid;
       product_valid <= tap_valid;
       sum_valid     <= product_valid;
-      output_valid  <= sum_valid;
+      total_valid   <= sum_valid;
+      output_valid  <= total_valid;
     end
-    half_pipe <= {half_pipe[2:0], block_half};
+    half_pipe <= {half_pipe[3:0], block_half};
   end
 
   // Replicate the pass parameters near each group
@@ -145,7 +149,7 @@ module ciip_lanes #(
     logic [10*LANES-1:0] first_half;
 
     always_ff @(posedge unit_clk) begin
-      if (output_valid && !half_pipe[3])
+      if (output_valid && !half_pipe[4])
         first_half <= lane_sample;
     end
 

@@ -25,12 +25,11 @@ module ciip_satd #(
   logic signed [11:0] stage_a_q [16];
   logic signed [12:0] stage_b [16];
   logic signed [13:0] stage_c [16];
-  logic signed [14:0] spectrum [16];
-  logic signed [14:0] spectrum_q [16];
-  logic [14:0]        flipped [16];
-  logic [15:0]        pair [8];
-  logic [15:0]        pair_q [8];
-  logic [19:0]        total;
+  logic signed [13:0] stage_c_q [16];
+  logic [12:0]        magnitude [16];
+  logic [13:0]        larger [8];
+  logic [13:0]        larger_q [8];
+  logic [16:0]        total;
 
   // Subtract and take the first butterfly of each row
   always_comb begin
@@ -54,7 +53,7 @@ module ciip_satd #(
       stage_a_q <= stage_a;
   end
 
-  // Finish the transforms and combine the two rows
+  // Finish the transform of each row
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       for (int k = 0; k < 2; k++) begin
@@ -68,10 +67,6 @@ module ciip_satd #(
         stage_c[8*r + k + 1] = 14'(stage_b[8*r + k]) - 14'(stage_b[8*r + k + 1]);
       end
     end
-    for (int c = 0; c < 8; c++) begin
-      spectrum[c]     = 15'(stage_c[c]) + 15'(stage_c[c + 8]);
-      spectrum[c + 8] = 15'(stage_c[c]) - 15'(stage_c[c + 8]);
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -81,17 +76,25 @@ module ciip_satd #(
       valid_2 <= valid_1;
     tag_2 <= tag_1;
     if (valid_1)
-      spectrum_q <= spectrum;
+      stage_c_q <= stage_c;
   end
 
-  // Add the magnitudes in pairs
-  // A magnitude is the ones' complement of a negative coefficient plus its
-  // sign bit, and both go into the pair sum.
+  // Take the larger magnitude of each column pair
+  // The rows combine as x + y and x - y, and |x + y| + |x - y| = 2 max(|x|, |y|),
+  // so the last butterfly is replaced by a compare. A magnitude is the ones'
+  // complement of a negative coefficient plus its sign bit, and on equal
+  // complements the larger magnitude is the one with a sign bit set.
   always_comb begin
     for (int s = 0; s < 16; s++)
-      flipped[s] = spectrum_q[s][14] ? ~spectrum_q[s] : spectrum_q[s];
-    for (int p = 0; p < 8; p++)
-      pair[p] = 16'(flipped[2*p]) + 16'(flipped[2*p+1]) + 16'(spectrum_q[2*p][14]) + 16'(spectrum_q[2*p+1][14]);
+      magnitude[s] = stage_c_q[s][13] ? ~stage_c_q[s][12:0] : stage_c_q[s][12:0];
+    for (int c = 0; c < 8; c++) begin
+      if (magnitude[c] > magnitude[c + 8])
+        larger[c] = {magnitude[c], stage_c_q[c][13]};
+      else if (magnitude[c] < magnitude[c + 8])
+        larger[c] = {magnitude[c + 8], stage_c_q[c + 8][13]};
+      else
+        larger[c] = {magnitude[c], stage_c_q[c][13] | stage_c_q[c + 8][13]};
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -101,14 +104,14 @@ module ciip_satd #(
       valid_3 <= valid_2;
     tag_3 <= tag_2;
     if (valid_2)
-      pair_q <= pair;
+      larger_q <= larger;
   end
 
-  // Sum the magnitudes and round
+  // Sum the magnitudes and round, (2 * sum + 2) >> 2
   always_comb begin
-    total = 20'd2;
-    for (int p = 0; p < 8; p++)
-      total = total + 20'(pair_q[p]);
+    total = 17'd1;
+    for (int c = 0; c < 8; c++)
+      total = total + 17'(larger_q[c][13:1]) + 17'(larger_q[c][0]);
   end
 
   always_ff @(posedge clk) begin
@@ -118,7 +121,7 @@ module ciip_satd #(
       out_valid <= valid_3;
     out_tag <= tag_3;
     if (valid_3)
-      satd <= total[17:2];
+      satd <= total[16:1];
   end
 
 endmodule

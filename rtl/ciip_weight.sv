@@ -25,10 +25,9 @@ module ciip_weight (
   output logic        decision_valid,
   output logic        fused,
   output logic        inter_done,
-  output logic [3:0][5:0] fusion_weight,
-  output logic [3:0][6:0] second_weight,
-  output logic [3:0][2:0] blend_weight,
-  output logic [3:0][3:0] inter_weight
+  output logic [7:0][3:0] fusion_quotient,
+  output logic [7:0][2:0] blend_weight,
+  output logic [7:0][2:0] inter_weight
 );
 
   localparam logic [19:0] COST_INITIAL = 20'hFFFFF;
@@ -57,17 +56,20 @@ module ciip_weight (
   logic        stage_6;
   logic        stage_7;
   logic        stage_8;
+  logic [3:0]  quotient_q;
   logic [10:0] above_multiple;
   logic [20:0] pair_sum;
   logic signed [20:0] cost_gap;
   logic signed [27:0] remainder;
   logic [24:0] pair_multiple [6];
   logic [3:0]  quotient;
-  logic signed [26:0] gap_product;
+  logic signed [26:0] fused_total;
   logic [19:0] cost_intra;
   logic [24:0] intra_multiple [6];
   logic [5:0]  threshold;
+  logic [5:0]  threshold_q;
   logic        total_zero;
+  logic        total_zero_q;
   logic [2:0]  derived_weight;
 
   // Accumulate the mode cost block by block
@@ -226,26 +228,24 @@ module ciip_weight (
     end
   end
 
-  // Copy each weight once per group of four samples of the blend
+  // Copy the quotient once per pair of samples of the blend, w1 = 32 + q and w2 = 32 - q
   always_ff @(posedge clk) begin
     if (stage_4) begin
-      for (int g = 0; g < 4; g++) begin
-        fusion_weight[g] <= 6'd32 + {2'd0, quotient};
-        second_weight[g] <= 7'd32 - {3'd0, quotient};
-      end
+      quotient_q <= quotient;
+      for (int g = 0; g < 8; g++)
+        fusion_quotient[g] <= quotient;
     end
   end
 
   // Intra cost of the fused pair, c2 + (w1 * (c1 - c2) + 32) >> 6
-  always_ff @(posedge clk) begin
-    if (stage_5)
-      gap_product <= $signed({1'b0, fusion_weight[0]}) * cost_gap;
-  end
+  // With w1 = 32 + q this is (32 * (c1 + c2) + q * (c1 - c2) + 32) >> 6,
+  // one sum over the registered pair sum and gap.
+  assign fused_total = $signed({1'b0, pair_sum, 5'd0}) + $signed({1'b0, quotient_q}) * cost_gap + 27'sd32;
 
   always_ff @(posedge clk) begin
-    if (stage_6) begin
+    if (stage_5) begin
       if (fused)
-        cost_intra <= second_cost + 20'(gap_product >>> 6) + {19'd0, gap_product[5]};
+        cost_intra <= 20'(fused_total >>> 6);
       else
         cost_intra <= best_cost;
     end
@@ -253,7 +253,7 @@ module ciip_weight (
 
   // Scale the intra cost, (2k + 1) * cost_intra for k = 1..6
   always_ff @(posedge clk) begin
-    if (stage_7) begin
+    if (stage_6) begin
       total_zero        <= (cost_intra == 20'd0) && (inter_cost == 20'd0);
       intra_multiple[0] <= 25'(cost_intra) * 25'd3;
       intra_multiple[1] <= 25'(cost_intra) * 25'd5;
@@ -265,39 +265,50 @@ module ciip_weight (
   end
 
   // Compare against the thresholds in parallel
-  // The compares form a thermometer code, so the weight is the position of
-  // its first zero.
   always_comb begin
     for (int k = 0; k < 6; k++)
       threshold[k] = intra_multiple[k] <= inter_multiple[k];
-    if (!threshold[0])
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_7) begin
+      threshold_q  <= threshold;
+      total_zero_q <= total_zero;
+    end
+  end
+
+  // The compares form a thermometer code, so the weight is the position of
+  // its first zero.
+  always_comb begin
+    if (!threshold_q[0])
       derived_weight = 3'd1;
-    else if (!threshold[1])
+    else if (!threshold_q[1])
       derived_weight = 3'd2;
-    else if (!threshold[2])
+    else if (!threshold_q[2])
       derived_weight = 3'd3;
-    else if (!threshold[3])
+    else if (!threshold_q[3])
       derived_weight = 3'd4;
-    else if (!threshold[4])
+    else if (!threshold_q[4])
       derived_weight = 3'd5;
-    else if (!threshold[5])
+    else if (!threshold_q[5])
       derived_weight = 3'd6;
     else
       derived_weight = 3'd7;
   end
 
+  // Copy the weights once per pair of samples of the blend
   always_ff @(posedge clk) begin
     if (stage_8) begin
-      for (int g = 0; g < 4; g++) begin
+      for (int g = 0; g < 8; g++) begin
         if (cfg_w_force != 3'd0) begin
           blend_weight[g] <= cfg_w_force;
-          inter_weight[g] <= 4'd8 - {1'b0, cfg_w_force};
-        end else if (total_zero) begin
+          inter_weight[g] <= 3'(4'd8 - {1'b0, cfg_w_force});
+        end else if (total_zero_q) begin
           blend_weight[g] <= 3'd4;
-          inter_weight[g] <= 4'd4;
+          inter_weight[g] <= 3'd4;
         end else begin
           blend_weight[g] <= derived_weight;
-          inter_weight[g] <= 4'd8 - {1'b0, derived_weight};
+          inter_weight[g] <= 3'(4'd8 - {1'b0, derived_weight});
         end
       end
     end
