@@ -1,7 +1,7 @@
 # Continuous integration
 
 SIGNOFF_JOBS ?= 8
-SIGNOFF_FUNCTION ?= lock,design,bench
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
 
 .PHONY: ci signoff-function signoff
 
