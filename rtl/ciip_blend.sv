@@ -12,8 +12,8 @@ module ciip_blend #(
   input  logic [TAG_WIDTH-1:0] block_tag,
   input  logic [159:0]         block,
 
-  input  logic [7:0][3:0]      fusion_quotient,
-  input  logic [7:0][2:0]      blend_weight,
+  input  logic [15:0][3:0]     fusion_quotient,
+  input  logic [15:0][2:0]     blend_weight,
   input  logic [7:0][2:0]      inter_weight,
   input  logic [479:0]         window_data,
 
@@ -47,7 +47,7 @@ module ciip_blend #(
   always_ff @(posedge unit_clk) begin
     if (block_valid && block_pass == PASS_FIRST)
       for (int s = 0; s < 16; s++)
-        first[s] <= {block[10*s +: 10], 5'd0} + 16'(fusion_quotient[s/2]) * 16'(block[10*s +: 10]) + 16'd32;
+        first[s] <= {block[10*s +: 10], 5'd0} + 16'(fusion_quotient[s]) * 16'(block[10*s +: 10]) + 16'd32;
   end
 
   // Fuse with the second pass, (w1 * P1 + w2 * P2 + 32) >> 6
@@ -55,7 +55,7 @@ module ciip_blend #(
     for (int s = 0; s < 16; s++) begin
       logic [16:0] weighted;
       weighted = 17'(first[s]) + {2'd0, block[10*s +: 10], 5'd0}
-               - 17'(fusion_quotient[s/2]) * 17'(block[10*s +: 10]);
+               - 17'(fusion_quotient[s]) * 17'(block[10*s +: 10]);
       intra[10*s +: 10] = (block_pass == PASS_SECOND) ? weighted[15:6] : block[10*s +: 10];
     end
   end
@@ -79,7 +79,7 @@ module ciip_blend #(
   always_comb begin
     for (int s = 0; s < 16; s++) begin
       logic [13:0] mixed;
-      mixed = 14'(blend_weight[s/2]) * 14'(intra_q[10*s +: 10]) + 14'(inter_part[s]);
+      mixed = 14'(blend_weight[s]) * 14'(intra_q[10*s +: 10]) + 14'(inter_part[s]);
       blended[10*s +: 10] = mixed[12:3];
     end
   end

@@ -222,8 +222,8 @@ module ciip_engine #(
   logic         decision_valid;
   logic         fused;
   logic         inter_done;
-  logic [7:0][3:0] fusion_quotient;
-  logic [7:0][2:0] blend_weight;
+  logic [15:0][3:0] fusion_quotient;
+  logic [15:0][2:0] blend_weight;
   logic [7:0][2:0] inter_weight;
 
   // blend and output

@@ -64,10 +64,10 @@ module ciip_geometry #(
   localparam logic [1:0] KIND_DC           = 2'd3;
 
   logic               unit_clk;
-  logic signed [13:0] projection [8];
-  logic signed [8:0]  integer_part [8];
+  logic [4:0]         phase;
+  logic signed [10:0] position [8];
   logic [2:0]         last_step;
-  logic signed [8:0]  base;
+  logic signed [5:0]  base;
   logic signed [13:0] start;
   logic [23:0]        offsets_next;
   logic [39:0]        fractions_next;
@@ -80,18 +80,21 @@ module ciip_geometry #(
   );
 
   // Project each row or column of the pass onto the main line
+  // Row j0 + 1 + d lands at (j0 + 1) * a + d * a in 1/32 samples. Offsets are
+  // taken from the first row, so only the fraction of (j0 + 1) * a matters,
+  // and that is the low five bits of a five-bit product.
+  assign phase = 5'((issue_j0[4:0] + 5'd1) * issue_angle[4:0]);
+
   always_comb begin
-    for (int d = 0; d < 8; d++) begin
-      projection[d]   = $signed({7'd0, issue_j0} + 14'd1 + 14'(d)) * $signed(issue_angle);
-      integer_part[d] = 9'(projection[d] >>> 5);
-    end
+    for (int d = 0; d < 8; d++)
+      position[d] = $signed({6'd0, phase}) + $signed(11'(d)) * $signed(issue_angle);
   end
 
   // Anchor the window at the lowest reference index of the pass
   // Each candidate anchor is one product and sum, 32 * (i0 - 1) + (j0 + 1 + d) * a,
   // and the sign of the angle picks the first or the last row of the pass.
   assign last_step = issue_shape ? 3'd3 : (issue_swap ? 3'd7 : 3'd1);
-  assign base      = issue_angle[6] ? integer_part[last_step] : integer_part[0];
+  assign base      = issue_angle[6] ? 6'(position[last_step] >>> 5) : 6'sd0;
 
   // The first or last row is j0 + 1 + d with d in 0, 1, 3 and 7, so its
   // product is j0 * a plus a shifted by 0 to 3 bits, all in one sum.
@@ -113,8 +116,8 @@ module ciip_geometry #(
 
   always_comb begin
     for (int d = 0; d < 8; d++) begin
-      offsets_next[3*d +: 3]   = 3'(integer_part[d] - base);
-      fractions_next[5*d +: 5] = projection[d][4:0];
+      offsets_next[3*d +: 3]   = 3'(6'(position[d] >>> 5) - base);
+      fractions_next[5*d +: 5] = position[d][4:0];
     end
   end
 

@@ -746,17 +746,9 @@ module ciip_scheduler #(
       issue_cu_last       <= 1'b0;
       if (mode_kind == KIND_PLANAR_BLOCK) begin
         issue_kind      <= KIND_PLANAR_BLOCK;
-        issue_swap      <= 1'b0;
-        issue_i0        <= block_position + 7'd1;
-        issue_j0        <= 7'd0;
-        issue_angle     <= 7'd0;
         issue_main_left <= block_left;
       end else begin
         issue_kind      <= mode_kind;
-        issue_swap      <= block_left ^ ~vertical;
-        issue_i0        <= (block_left ^ ~vertical) ? 7'd0 : block_position;
-        issue_j0        <= (block_left ^ ~vertical) ? block_position : 7'd0;
-        issue_angle     <= angle;
         issue_main_left <= ~vertical;
       end
     end else if (do_tile) begin
@@ -766,10 +758,6 @@ module ciip_scheduler #(
       issue_shape         <= 1'b1;
       issue_copy          <= tile_copy;
       issue_kind          <= tile_kind;
-      issue_swap          <= ~tile_vertical;
-      issue_i0            <= tile_vertical ? {1'b0, tile_x, 2'd0} : {1'b0, tile_y, 2'd0};
-      issue_j0            <= tile_vertical ? {1'b0, tile_y, 2'd0} : {1'b0, tile_x, 2'd0};
-      issue_angle         <= (tile_kind == KIND_ANGULAR) ? tile_angle : 7'd0;
       issue_main_left     <= ~tile_vertical;
       issue_x0            <= {1'b0, tile_x, 2'd0};
       issue_y0            <= {1'b0, tile_y, 2'd0};
@@ -795,6 +783,31 @@ module ciip_scheduler #(
       issue_recon_addr  <= tmpl_base + {2'd0, inter_slot[3:0]};
       issue_inter_addr  <= inter_tmpl_base + {2'd0, inter_slot[3:0]};
       issue_cu_last     <= 1'b0;
+    end
+  end
+
+  // Load the projection parameters of the pass in every cycle
+  // The lane geometry takes them only with an issued lane pass, and blocks
+  // are issued only during the search and tiles only after it, so the late
+  // issue decision does not reach these registers.
+  always_ff @(posedge unit_clk) begin
+    if (!search_done) begin
+      if (mode_kind == KIND_PLANAR_BLOCK) begin
+        issue_swap  <= 1'b0;
+        issue_i0    <= block_position + 7'd1;
+        issue_j0    <= 7'd0;
+        issue_angle <= 7'd0;
+      end else begin
+        issue_swap  <= block_left ^ ~vertical;
+        issue_i0    <= (block_left ^ ~vertical) ? 7'd0 : block_position;
+        issue_j0    <= (block_left ^ ~vertical) ? block_position : 7'd0;
+        issue_angle <= angle;
+      end
+    end else begin
+      issue_swap  <= ~tile_vertical;
+      issue_i0    <= tile_vertical ? {1'b0, tile_x, 2'd0} : {1'b0, tile_y, 2'd0};
+      issue_j0    <= tile_vertical ? {1'b0, tile_y, 2'd0} : {1'b0, tile_x, 2'd0};
+      issue_angle <= (tile_kind == KIND_ANGULAR) ? tile_angle : 7'd0;
     end
   end
 

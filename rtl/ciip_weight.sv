@@ -25,8 +25,8 @@ module ciip_weight (
   output logic        decision_valid,
   output logic        fused,
   output logic        inter_done,
-  output logic [7:0][3:0] fusion_quotient,
-  output logic [7:0][2:0] blend_weight,
+  output logic [15:0][3:0] fusion_quotient,
+  output logic [15:0][2:0] blend_weight,
   output logic [7:0][2:0] inter_weight
 );
 
@@ -46,6 +46,7 @@ module ciip_weight (
   logic [19:0] inter_cost;
   logic [19:0] inter_sum;
   logic        inter_finish;
+  logic        inter_scaled;
   logic [24:0] inter_multiple [6];
 
   logic        stage_1;
@@ -71,6 +72,7 @@ module ciip_weight (
   logic        total_zero;
   logic        total_zero_q;
   logic [2:0]  derived_weight;
+  logic [2:0]  final_weight;
 
   // Accumulate the mode cost block by block
   assign intra_sum = (intra_first_block ? 20'd0 : cost) + 20'(intra_satd);
@@ -121,21 +123,28 @@ module ciip_weight (
   end
 
   always_ff @(posedge clk) begin
-    if (core_reset || cu_start)
+    if (core_reset || cu_start) begin
       inter_finish <= 1'b0;
-    else
+      inter_scaled <= 1'b0;
+    end else begin
       inter_finish <= inter_valid & inter_last_block;
+      inter_scaled <= inter_finish;
+    end
   end
 
   // Scale the inter cost for the blend thresholds, (15 - 2k) * ci for k = 1..6
+  // The two largest multiples are 8 ci plus 5 ci and 3 ci, taken a cycle
+  // later, because the intra search leaves many cycles before the compare.
   always_ff @(posedge clk) begin
     if (inter_finish) begin
-      inter_multiple[0] <= 25'(inter_cost) * 25'd13;
-      inter_multiple[1] <= 25'(inter_cost) * 25'd11;
-      inter_multiple[2] <= 25'(inter_cost) * 25'd9;
-      inter_multiple[3] <= 25'(inter_cost) * 25'd7;
-      inter_multiple[4] <= 25'(inter_cost) * 25'd5;
-      inter_multiple[5] <= 25'(inter_cost) * 25'd3;
+      inter_multiple[2] <= {2'd0, inter_cost, 3'd0} + 25'(inter_cost);
+      inter_multiple[3] <= {2'd0, inter_cost, 3'd0} - 25'(inter_cost);
+      inter_multiple[4] <= {3'd0, inter_cost, 2'd0} + 25'(inter_cost);
+      inter_multiple[5] <= {4'd0, inter_cost, 1'd0} + 25'(inter_cost);
+    end
+    if (inter_scaled) begin
+      inter_multiple[0] <= {2'd0, inter_cost, 3'd0} + inter_multiple[4];
+      inter_multiple[1] <= {2'd0, inter_cost, 3'd0} + inter_multiple[5];
     end
   end
 
@@ -228,12 +237,12 @@ module ciip_weight (
     end
   end
 
-  // Copy the quotient once per pair of samples of the blend, w1 = 32 + q and w2 = 32 - q
+  // Copy the quotient once per sample of the blend, w1 = 32 + q and w2 = 32 - q
   always_ff @(posedge clk) begin
     if (stage_4) begin
       quotient_q <= quotient;
-      for (int g = 0; g < 8; g++)
-        fusion_quotient[g] <= quotient;
+      for (int s = 0; s < 16; s++)
+        fusion_quotient[s] <= quotient;
     end
   end
 
@@ -296,21 +305,22 @@ module ciip_weight (
       derived_weight = 3'd7;
   end
 
-  // Copy the weights once per pair of samples of the blend
+  // Copy the blend weight once per sample and the inter weight once per pair of samples
+  always_comb begin
+    if (cfg_w_force != 3'd0)
+      final_weight = cfg_w_force;
+    else if (total_zero_q)
+      final_weight = 3'd4;
+    else
+      final_weight = derived_weight;
+  end
+
   always_ff @(posedge clk) begin
     if (stage_8) begin
-      for (int g = 0; g < 8; g++) begin
-        if (cfg_w_force != 3'd0) begin
-          blend_weight[g] <= cfg_w_force;
-          inter_weight[g] <= 3'(4'd8 - {1'b0, cfg_w_force});
-        end else if (total_zero_q) begin
-          blend_weight[g] <= 3'd4;
-          inter_weight[g] <= 3'd4;
-        end else begin
-          blend_weight[g] <= derived_weight;
-          inter_weight[g] <= 3'(4'd8 - {1'b0, derived_weight});
-        end
-      end
+      for (int s = 0; s < 16; s++)
+        blend_weight[s] <= final_weight;
+      for (int g = 0; g < 8; g++)
+        inter_weight[g] <= 3'(4'd8 - {1'b0, final_weight});
     end
   end
 
