@@ -47,3 +47,4 @@ export POST_DETAIL_PLACE_TCL = $(CIIP_ROOT)/flow/place_repair.tcl
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CIIP_ROOT)/flow/post_cts.tcl
+include $(CIIP_ROOT)/flow/backend.mk

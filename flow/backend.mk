@@ -1,0 +1,45 @@
+# Tuskegee-CIIP back-end settings
+
+# Scan chains, stitched by place after global placement
+export POST_GLOBAL_PLACE_TCL = $(CIIP_ROOT)/flow/scan_stitch.tcl
+export CIIP_SCAN_FLOP_LIMIT = 450
+export CIIP_SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
+
+# Timing corners from the clock tree on
+# The stages after placement repair at the slow and the fast corner together. The SRAMs
+# have a typical view only, so both corners take it.
+CIIP_MACRO_LIBS = $(foreach macro,$(CIIP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+CIIP_LATE_STAGES = do-cts do-4_% do-route do-grt do-5_% do-finish do-final do-6_% do-gds% do-generate_abstract run
+ifneq ($(filter $(CIIP_LATE_STAGES),$(MAKECMDGOALS)),)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(CIIP_MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CIIP_MACRO_LIBS)
+endif
+
+# Timing repair margins, in ps
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# Clock tree
+# Repair follows the tree in the post-tree hook, after the constraints are read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(CIIP_ROOT)/flow/clock_tree.tcl
+export POST_CTS_TCL = $(CIIP_ROOT)/flow/post_cts.tcl
+# The skew bound is given to the tree builder by the tool settings (CIIP_TREE_OPTIONS),
+# and the tree is balanced again once the SRAM clock pins are on it.
+export CIIP_CLOCK_SKEW_LIMIT = 30
+export CIIP_SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_ARGS = $(CIIP_TREE_OPTIONS) -apply_ndr half
+export CIIP_SDC = $(CIIP_ROOT)/constraints/ciip_flow.sdc
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(CIIP_ROOT)/flow/global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+
+# Detailed routing and antenna repair, then repair on extracted wires
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export CIIP_ECO_HOLD_MARGIN = 5
+
+# Fill the rows with plain filler cells after routing. Decap cells carry M1 shapes that
+# the router never saw.
+export FILL_CELLS = $(foreach vt,L R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))

@@ -1,0 +1,79 @@
+# Back-end stages
+
+include tools/backend.mk
+include tools/equivalence.mk
+
+BACKEND_STAGE_FILES = flow/config.mk flow/backend.mk constraints/ciip_flow.sdc constraints/ciip_func.sdc
+CTS_FILES = $(BACKEND_STAGE_FILES) flow/clock_tree.tcl flow/post_cts.tcl tools/backend.mk tools/clock_tree_balance.tcl
+ROUTE_FILES = $(BACKEND_STAGE_FILES)
+ECO_FILES = $(BACKEND_STAGE_FILES) flow/eco.tcl tools/eco_repair.tcl
+
+.PHONY: cts grt route eco final flow-ci
+
+# Stop with a message when an earlier stage has not run: $(call need,FILE,TARGET)
+need = @test -f $(1) || { echo "$@: $(1) is missing, run make $(2) first"; exit 1; }
+
+$(FLOW_HASHES)/cts: FORCE
+	$(call need,$(FLOW_RESULTS)/3_place.def,place)
+	$(call content-hash,$(FLOW_RESULTS)/3_place.def $(CTS_FILES))
+
+$(FLOW_HASHES)/grt: FORCE
+	$(call need,$(FLOW_RESULTS)/4_cts.def,cts)
+	$(call content-hash,$(FLOW_RESULTS)/4_cts.def $(BACKEND_STAGE_FILES) flow/global_route.tcl)
+
+$(FLOW_HASHES)/route: FORCE
+	$(call need,$(FLOW_RESULTS)/5_1_grt.odb,grt)
+	$(call content-hash,$(FLOW_RESULTS)/5_1_grt.odb $(ROUTE_FILES))
+
+$(FLOW_HASHES)/eco: FORCE
+	$(call need,$(FLOW_RESULTS)/5_2_route.odb,route)
+	$(call content-hash,$(FLOW_RESULTS)/5_2_route.odb $(ECO_FILES))
+
+# Clock tree, with the SRAM clocks on the register tree, then repair at both corners
+cts: $(FLOW_RESULTS)/4_cts.def
+
+$(FLOW_RESULTS)/4_cts.def: $(FLOW_HASHES)/cts
+	$(call layout,do-cts $(BACKEND_LAYOUT_SETTINGS))
+	$(call write_def,$(FLOW_RESULTS)/4_cts.odb,$@)
+
+# Global routing and its repair; judge changes here before routing in detail
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_HASHES)/grt
+	$(call layout,do-5_1_grt $(BACKEND_LAYOUT_SETTINGS))
+
+# Detailed routing and antenna repair
+route: $(FLOW_RESULTS)/5_2_route.odb
+
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_HASHES)/route
+	$(call layout,do-5_2_route $(BACKEND_LAYOUT_SETTINGS))
+
+# Repair the last violations on extracted wires, then fill the rows
+eco: $(FLOW_RESULTS)/5_route.def
+
+$(FLOW_RESULTS)/5_route.def: $(FLOW_HASHES)/eco
+	$(call layout,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(BACKEND_LAYOUT_SETTINGS))
+	$(call layout,do-5_route do-5_route.sdc $(BACKEND_LAYOUT_SETTINGS))
+	$(call write_def,$(FLOW_RESULTS)/5_route.odb,$@)
+
+# Checks of the routed design in each mode, read by the flow check
+.PHONY: routed-checks
+routed-checks: $(FLOW_RESULTS)/5_route.def
+	$(call layout,run RUN_SCRIPT=$(CURDIR)/scripts/routed_checks.tcl RUN_LOG_NAME_STEM=5_5_checks_func CHECK_MODE=func CHECK_DATABASE=5_route.odb)
+	$(call layout,run RUN_SCRIPT=$(CURDIR)/scripts/routed_checks.tcl RUN_LOG_NAME_STEM=5_5_checks_shift CHECK_MODE=shift CHECK_DATABASE=5_route.odb)
+
+# Final database, DEF, netlist, parasitics and the merged GDS
+final: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.def
+	$(call layout,do-finish $(BACKEND_LAYOUT_SETTINGS))
+	$(call layout,do-gds $(BACKEND_LAYOUT_SETTINGS))
+
+# Flow at full size through detailed routing and its repair, then the flow check against
+# the open items of signoff/pending
+FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/ciip/base
+
+flow-ci:
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory cts grt route eco routed-checks
+	tclsh scripts/flow_check.tcl $(FLOW_REPORTS) signoff/pending
