@@ -12,5 +12,6 @@ include tools/simulator.mk
 include tools/implementation.mk
 include mk/model.mk
 include mk/flow.mk
+include mk/backend.mk
 include mk/checks.mk
 include mk/ci.mk

@@ -25,3 +25,9 @@ sdc = ["constraints/ciip_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/ciip_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the RTL ties scan_out to 0 and leaves scan_in unread"
