@@ -7,3 +7,5 @@ r2c,29325db,high effort,place,-409.6,-713191,not repaired,not routed,not routed,
 r3,29325db,high effort and setup repair after placement,place,-258.5,-475787,not repaired,not routed,not routed,110599,15891,237.6 x 190.08,61.1 start / 62.7 placed,r3_placement_repair.rst
 r4a,be21742,high effort and setup repair after placement,place,-105.4,-135170,not repaired,not routed,not routed,116542,16389,240.3 x 192.24,60.7 start / 62.4 placed,r4_unused_cells.rst
 r4b,be21742,as r4a with the unused small cells barred in every repair,place,-89.4,-126844,not repaired,not routed,not routed,116318,16845,240.3 x 192.24,60.7 start / 63.4 placed,r4_unused_cells.rst
+r5a,5fdfc71,as r4b,place,-31.4,-1070,not repaired,not routed,not routed,,,240.3 x 192.24,,r5_engine_rounds.rst
+r5b,a1f0a43,as r4b,place,2.8,0,not repaired,not routed,not routed,115131,,240.3 x 192.24,62 placed,r5_engine_rounds.rst
