@@ -91,13 +91,13 @@ foreach mode {func shift} {
     "[dict get $figures unconstrained_endpoints] unconstrained endpoints"
   foreach corner {slow fast} {
     foreach kind {setup hold} {
-      set figure ${kind}_wns_${corner}_ps
+      set figure ${kind}_worst_${corner}_ps
       if {![dict exists $figures $figure]} {
         fail "$path has no figure $figure"
       }
       set tns [dict get $figures ${kind}_tns_${corner}_ps]
       judge [expr {[dict get $figures $figure] >= 0}] slack $kind/$mode/$corner \
-        "WNS [dict get $figures $figure] ps, TNS $tns ps"
+        "worst slack [dict get $figures $figure] ps, TNS $tns ps"
     }
   }
 }

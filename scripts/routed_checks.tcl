@@ -43,9 +43,9 @@ write_spef $spef
 read_spef $spef
 foreach scene [sta::scenes] {
   set corner [$scene name]
-  figure setup_wns_${corner}_ps [format %.1f [expr {min(0, [sta::worst_slack_scene $scene max]) * 1e12}]]
+  figure setup_worst_${corner}_ps [format %.1f [expr {[sta::worst_slack_scene $scene max] * 1e12}]]
   figure setup_tns_${corner}_ps [format %.1f [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}]]
-  figure hold_wns_${corner}_ps [format %.1f [expr {min(0, [sta::worst_slack_scene $scene min]) * 1e12}]]
+  figure hold_worst_${corner}_ps [format %.1f [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
   figure hold_tns_${corner}_ps [format %.1f [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
 }
 report_checks -path_delay max -group_path_count 5 -format end
