@@ -4,8 +4,8 @@ SYNTHESIS_TOOL = gatesyn
 LAYOUT_TOOL = /usr/local/bin/laypnr
 LAYOUT_THREADS = 8
 
-# Synthesis: $(call synthesize,NETLIST,SDC,RTL FILES)
-synthesize = $(SYNTHESIS_TOOL) tools/synth.tcl netlist $(1) sdc $(2) rtl "$(3)"
+# Synthesis, with its inner stages beside the netlist: $(call synthesize,NETLIST,SDC,RTL FILES)
+synthesize = rm -rf $(dir $(1))stages && $(SYNTHESIS_TOOL) tools/synth.tcl netlist $(1) sdc $(2) rtl "$(3)" stages $(dir $(1))stages
 
 # Flow steps on the router: $(call layout,TARGETS)
 layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

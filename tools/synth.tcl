@@ -1,7 +1,7 @@
 # Tuskegee-CIIP synthesis
 
 # Read the words of the command line
-set options [dict create netlist "" sdc "" rtl {}]
+set options [dict create netlist "" sdc "" rtl {} stages ""]
 foreach {key value} $argv {
   dict set options $key $value
 }
@@ -43,10 +43,15 @@ link_design ciip_top
 puts "synth: reading [dict get $options sdc]"
 read_sdc -read_dir /opt/signoff [dict get $options sdc]
 
-# Synthesize at high effort, which placed 50 ps faster and 1% smaller than medium
+# Synthesize at high effort, which placed 50 ps faster and 1% smaller than medium, and keep
+# the inner stages that guide the equivalence check when a folder is given for them
 set_thread_count 8
 puts "synth: synthesizing"
-synthesize -effort high
+if {[dict get $options stages] eq ""} {
+  synthesize -effort high
+} else {
+  synthesize -effort high -stages [dict get $options stages]
+}
 
 # Report cells and area, then write the netlist
 report_results
