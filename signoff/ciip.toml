@@ -1,10 +1,13 @@
 include = "signoff/ciip.limits.toml"
 design = "design.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/ciip/base/1_2_yosys.v"
-def = "build/flow/results/asap7/ciip/base/6_final.def"
-gds = "build/flow/results/asap7/ciip/base/6_final.gds"
+synth = "$flow/results/asap7/ciip/base/1_2_yosys.v"
+def = "$flow/results/asap7/ciip/base/6_final.def"
+gds = "$flow/results/asap7/ciip/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -31,3 +34,33 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out to 0 and leaves scan_in unread"
+
+# Reserved and ignored inputs
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[56]", "cmd_data[57]", "cmd_data[58]", "cmd_data[59]", "cmd_data[60]", "cmd_data[61]", "cmd_data[62]", "hsize", "haddr[0]", "haddr[1]", "htrans[0]"]
+reason = "reserved command bits and the AHB-Lite size, byte address and sequential flag, which the interface document says are ignored"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_config.config_ack", "u_core_config.config_needed", "u_core_config.done_ack", "u_regs.config_request", "u_regs.done_request"]
+reason = "four-phase request and acknowledge levels between the register block and the core, and the core's configuration-needed level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_sync.sync_first"]
+modes = ["func"]
+reason = "the asynchronous core reset enters the core only through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_config.done_count"]
+to = ["u_regs.hrdata"]
+reason = "the core holds CU_DONE while its acknowledge is high, and the register block loads it only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.config_hold_restore", "u_regs.config_hold_w_force", "u_regs.config_hold_fuse_en"]
+reason = "the register block holds the configuration while its request is high, and the core loads it only after the synchronized request"
