@@ -75,6 +75,7 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=backpressure",
+      "+test=late_lines",
       "+test=registers"
     ]
   },

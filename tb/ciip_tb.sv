@@ -8,6 +8,10 @@ module ciip_tb;
   localparam int CYCLE_LIMIT = 400000;
   localparam int RECONSTRUCTION_DELAY = 6;
 
+  // Limits of the specification for 8x8 CUs at 16 lanes
+  localparam int  LATENCY_LIMIT = 56;
+  localparam real PERIOD_LIMIT = 72.0;
+
   // Sequences change inputs shortly after the clock edge
   localparam realtime DRIVE = 0.05;
 
@@ -634,7 +638,67 @@ module ciip_tb;
     $display("start-to-start intervals from %0d to %0d cycles", shortest, longest);
     $display("FIGURE block_period_cycles %0.2f", period);
     $display("FIGURE latency_cycles %0d", latency);
+    if (latency > LATENCY_LIMIT)
+      fail($sformatf("latency of %0d cycles is above the limit of %0d", latency, LATENCY_LIMIT));
+    if (period > PERIOD_LIMIT)
+      fail($sformatf("block period of %0.2f cycles is above the limit of %0.0f", period, PERIOD_LIMIT));
     check_cu_done("CU_DONE after the workload");
+  endtask
+
+  // Neighbor lines that arrive late, part-way through a packet
+  function automatic int chroma_line_beats(input int samples);
+    return (samples + 15) / 16;
+  endfunction
+
+  task automatic release_neighbors(input int last, input int cycles, input string why);
+    nbr_limit <= #DRIVE last;
+    while (nbr_index < last)
+      @(posedge clk);
+    $display("[%0d] neighbor stream held at beat %0d: %s", cycle, last, why);
+    wait_cycles(cycles);
+  endtask
+
+  task automatic run_late_lines();
+    load_case("short");
+    reset_both();
+    set_traffic(0, 100);
+    for (int cu = 0; cu < cu_count; cu++) begin
+      int template_end;
+      int luma_line_beats;
+      int chroma_above;
+      int chroma_left;
+      int last_line_start;
+      template_end = nbr_offset[cu] + int'(cu_words[cu + 1][7:0]);
+      luma_line_beats = (int'(cu_words[cu + 1][15:8]) - 1) / 2;
+      chroma_above = chroma_line_beats((4 << cmd_beats[2 * cu][1:0]) + 2);
+      chroma_left = chroma_line_beats((4 << cmd_beats[2 * cu][3:2]) + 2);
+      last_line_start = nbr_offset[cu + 1] - chroma_left;
+      if (last_line_start != template_end + int'(cu_words[cu + 1][15:8]) + 1 + 2 * chroma_above + chroma_left)
+        fail($sformatf("CU %0d: chroma line beats do not match its descriptor", cu));
+      $display("[%0d] CU %0d (%s) with its neighbor lines late", cycle, cu, size_of(cu));
+
+      // Command, inter data and template part, so the search runs and waits
+      cmd_limit <= #DRIVE 2 * (cu + 1);
+      inter_limit <= #DRIVE inter_offset[cu + 1];
+      release_neighbors(template_end, 250, "template part only");
+
+      // The luma part stops inside A, then inside L
+      release_neighbors(template_end + 2, 80, "first beat of A");
+      release_neighbors(template_end + 1 + luma_line_beats + 1, 80, "first beat of L");
+      if (pred_index != pred_offset[cu])
+        fail($sformatf("CU %0d: luma beats left before its L line was sent", cu));
+
+      // The chroma part stops before Cr Lc until the luma beats have left
+      release_neighbors(last_line_start, 0, "chroma part up to Cr Lc");
+      wait_pred(luma_last[cu] + 1);
+      wait_cycles(40);
+      if (pred_index != luma_last[cu] + 1)
+        fail($sformatf("CU %0d: chroma beats left before Cr Lc was sent", cu));
+      release_neighbors(nbr_offset[cu + 1], 0, "whole set");
+      wait_pred(pred_offset[cu + 1]);
+    end
+    wait_cycles(20);
+    check_cu_done("CU_DONE at the end");
   endtask
 
   // Random, intra and weight cases, with their configuration per CU
@@ -1035,6 +1099,7 @@ module ciip_tb;
       "core_reset": run_core_reset();
       "fabric_reset": run_fabric_reset();
       "backpressure": run_backpressure();
+      "late_lines": run_late_lines();
       "registers": run_registers();
       default: fail($sformatf("no run named %s", test));
     endcase
