@@ -6,4 +6,5 @@
 BACKEND_LAYOUT_SETTINGS = \
   'CIIP_TREE_OPTIONS=-max_skew $$(CIIP_CLOCK_SKEW_LIMIT)' \
   CIIP_TREE_BALANCE_TCL=$(CURDIR)/tools/clock_tree_balance.tcl \
+  CIIP_REPAIR_SETTINGS_TCL=$(CURDIR)/tools/repair_settings.tcl \
   CIIP_ECO_REPAIR_TCL=$(CURDIR)/tools/eco_repair.tcl

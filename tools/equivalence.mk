@@ -24,6 +24,7 @@ EQUIVALENCE_LIBS = $(foreach vt,R L,$(addprefix $(EQUIVALENCE_LIB_DIR)/asap7sc7p
 # Write the reference without the scan outputs, which the RTL ties to 0, and a copy of
 # the netlist without them, then prove the two equal with scan_en held at 0. Where the
 # reference holds x (reads past the end of an array), either value of the netlist passes.
+# Both resets are held for four cycles, which covers the core reset's synchronizer.
 equivalence:
 	@test -f $(EQUIVALENCE_NETLIST) || { echo "$@: $(EQUIVALENCE_NETLIST) is missing (the flow's last netlist)"; echo "FAIL equivalence: no input"; exit 1; }
 	@sha256sum $(RTL_FILES) | cut -d' ' -f1 | sort > $(dir $(EQUIVALENCE_DIR))equivalence_rtl.now
@@ -52,6 +53,8 @@ equivalence:
 	  echo "clock: ['clk', 'hclk']"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
+	  echo "reset: {rst_n: 0, hresetn: 0}"; \
+	  echo "reset_cycles: 4"; \
 	  echo "threads: $(EQUIVALENCE_THREADS)"; \
 	  echo "budget_wall_s: $(EQUIVALENCE_WALL_S)"; \
 	  echo "report_json: 'report.json'"; \
