@@ -143,7 +143,9 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
 
-# Repair setup and hold at both corners, then legalize
+# Repair setup and hold at both corners, at the router's own price of period against area,
+# then legalize
+source $::env(CIIP_REPAIR_SETTINGS_TCL)
 repair_timing_helper
 detailed_placement
 check_placement -verbose

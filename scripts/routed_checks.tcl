@@ -51,12 +51,35 @@ foreach scene [sta::scenes] {
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
-# Count the unconstrained endpoints
+# Count the unconstrained endpoints as sign-off does. The timer also lists inputs that
+# nothing reads, which sign-off leaves to its structure check, and register pins that a
+# set_max_delay bounds from an asynchronous input, which count as constrained.
 with_output_to_variable unconstrained { check_setup -unconstrained_endpoints -verbose }
 set count 0
-regexp {There (?:are|is) ([0-9]+) unconstrained endpoint} $unconstrained -> count
-puts [join [lrange [split $unconstrained \n] 0 40] \n]
+set unread 0
+foreach line [split $unconstrained \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning:*" $name]} {
+    continue
+  }
+  set ports [get_ports -quiet $name]
+  if {[llength $ports]} {
+    if {[get_property $ports direction] eq "input" && ![llength [sta::get_fanout -from $ports -endpoints_only -flat]]} {
+      puts "checks: unread input $name"
+      incr unread
+      continue
+    }
+  } else {
+    with_output_to_variable path { report_checks -to [get_pins $name] -format end }
+    if {[regexp {(MET|VIOLATED)} $path]} {
+      continue
+    }
+  }
+  puts "checks: unconstrained $name"
+  incr count
+}
 figure unconstrained_endpoints $count
+figure unread_inputs $unread
 
 # Check the macros: inside the core, on the manufacturing grid, fixed in R0 or MY, clear of each other
 set illegal 0
