@@ -9,3 +9,7 @@ r4a,be21742,high effort and setup repair after placement,place,-105.4,-135170,no
 r4b,be21742,as r4a with the unused small cells barred in every repair,place,-89.4,-126844,not repaired,not routed,not routed,116318,16845,240.3 x 192.24,60.7 start / 63.4 placed,r4_unused_cells.rst
 r5a,5fdfc71,as r4b,place,-31.4,-1070,not repaired,not routed,not routed,,,240.3 x 192.24,,r5_engine_rounds.rst
 r5b,a1f0a43,as r4b,place,2.8,0,not repaired,not routed,not routed,115131,,240.3 x 192.24,62 placed,r5_engine_rounds.rst
+r6a,5901341,clock tree with SRAM buffers at the pins fed from the nearest leaf's input,route,-43.5,-37867,0 or more at SS and FF,1 edge over derated capacity,0,,,240.3 x 192.24,,r6_first_route.rst
+r6b,5901341,as r6a with each SRAM buffer's input chosen by trial for the mean arrival,route,-46.5,-35782,0 or more at SS and FF,0,0,128719,18386,240.3 x 192.24,65 routed,r6_first_route.rst
+r7a,a1f0a43,tree of BUFx8 to BUFx24 and repair at both corners,route,-34.5,-2862,9.1 (FF),0,0,122749,17636,240.3 x 192.24,65 routed,r7_timing_closed_route.rst
+r7b,a1f0a43,as r7a with the repairs priced for period,route,-17.3,-267,10.2 (FF),0,0,124067,17818,240.3 x 192.24,65 routed,r7_timing_closed_route.rst
