@@ -876,7 +876,8 @@ static void large_cost_cu(case_file *f, generator *g, int width, int height, int
 }
 
 /* CU with 16 * ci = (2k + 1) * S + offset, from one mode or from a fused pair */
-static void threshold_cu(case_file *f, generator *g, int k, int offset, int count, const int *modes)
+static void threshold_cu_sized(case_file *f, generator *g, int width, int height, int k, int offset,
+                               int count, const int *modes)
 {
     int satd[CIIP_MAX_BLOCKS];
     int numerator = 2 * k + 1;
@@ -886,7 +887,7 @@ static void threshold_cu(case_file *f, generator *g, int k, int offset, int coun
     int intra;
     int target;
 
-    start_cu(&cu, 8, 8);
+    start_cu(&cu, width, height);
     paint_picture(&scene, g, TEXTURE_IMAGE);
     cut_cu(&cu, &scene, g, 0, 24);
     set_modes(&cu, count, modes);
@@ -917,6 +918,11 @@ static void threshold_cu(case_file *f, generator *g, int k, int offset, int coun
            count > 1 ? "fused" : "one mode", intra, result.decision.cost_inter, numerator, offset,
            result.decision.weight);
     emit_cu(f, &cu, note);
+}
+
+static void threshold_cu(case_file *f, generator *g, int k, int offset, int count, const int *modes)
+{
+    threshold_cu_sized(f, g, 8, 8, k, offset, count, modes);
 }
 
 static void zero_cost_cu(case_file *f, generator *g, int width, int height)
@@ -963,10 +969,12 @@ static void make_weights(const char *directory)
 {
     static const int dc[1] = { CIIP_MODE_DC };
     static const int pair[2] = { 50, 18 };
+    static const int planar[1] = { CIIP_MODE_PLANAR };
     case_file f;
     generator g = { 0x3003 };
     int k;
     int offset;
+    int height;
 
     open_case(&f, directory, "weights", g.state);
 
@@ -991,6 +999,11 @@ static void make_weights(const char *directory)
     /* Fusion limit */
     pair_cu(&f, &g, -1);
     pair_cu(&f, &g, 0);
+
+    /* Template planar of 32-wide CUs on a threshold, where its far corner samples count */
+    for (height = 8; height <= 32; height *= 2)
+        for (offset = -1; offset <= 1; offset++)
+            threshold_cu_sized(&f, &g, 32, height, 3, offset, 1, planar);
     close_case(&f);
 }
 
