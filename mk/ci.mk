@@ -1,19 +1,23 @@
-# Continuous integration
+# Continuous integration and sign-off
 
-SIGNOFF_JOBS ?= 8
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+SIGNOFF_JOBS ?= 4
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci signoff-function signoff
 
-# Bench, design description and locked limits on the RTL
+# Bench, coverage, mutants, design description and locked limits on the RTL
 signoff-function:
 	signoff run signoff/ciip.toml -j $(SIGNOFF_JOBS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function
 
-# Every check, on the full layout
-signoff:
-	signoff run signoff/ciip.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ciip
+# Rebuild to GDS, run the project's own checks, then every check of the sign-off command;
+# the own checks' verdict is kept so the command still runs after one of them fails
+signoff: final
+	@status=0; $(MAKE) --no-print-directory -k own-checks || status=1; \
+	signoff run signoff/ciip.toml -j $(SIGNOFF_JOBS) -D flow=$(FLOW_BUILD) --out $(BUILD)/signoff/ciip || status=1; \
+	exit $$status
 
-# The test command: model, vectors, sign-off's function checks, the flow as far as it goes,
-# the floorplan and scan targets, and sign-off's early checks on the placed design
-ci: model-test check-cases signoff-function check-floorplan early
+# The test command: model and vectors, sign-off's function checks, the flow at full size
+# through detailed routing and its check, the floorplan and scan targets, sign-off's early
+# checks on the placed design, and the equivalence of the last netlist with the RTL
+ci: model-test check-cases signoff-function flow-ci check-floorplan early equivalence
 	@echo "ci: all steps passed"
