@@ -77,3 +77,10 @@ flow-ci:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory cts grt route eco routed-checks
 	tclsh scripts/flow_check.tcl $(FLOW_REPORTS) signoff/pending
+
+# Draw the routed design for the documents
+.PHONY: routed-image
+routed-image: $(FLOW_RESULTS)/6_final.gds
+	LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def LAYOUT_IMAGE=$(FLOW_BUILD)/routed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -threads 4 scripts/layout_image.tcl
+	magick $(FLOW_BUILD)/routed.png -resize 640x -colors 16 PNG8:doc/ciip_routed.png
