@@ -66,6 +66,9 @@ the first route. The scan shift mode met setup and hold at both corners, and the
 netlist was proved equal to the RTL with scan_en held at 0. At TT the insertion delay
 was 272 ps and the skew 31 ps.
 
+A third run asked every repair for 15 ps of setup margin. It routed at -17.3 ps again
+(TNS -0.18 ns) with more buffers, so the margin was dropped.
+
 The paths left at SS are ``u_nbr_writer.words_left`` (-17.3 ps), reached from the
 neighbor port through the header decode, and ``u_engine.u_blend.intra_q`` (-13.1 ps),
 from the fusion quotient through the fused sum. Both were within 15 ps of zero at

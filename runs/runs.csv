@@ -13,3 +13,4 @@ r6a,5901341,clock tree with SRAM buffers at the pins fed from the nearest leaf's
 r6b,5901341,as r6a with each SRAM buffer's input chosen by trial for the mean arrival,route,-46.5,-35782,0 or more at SS and FF,0,0,128719,18386,240.3 x 192.24,65 routed,r6_first_route.rst
 r7a,a1f0a43,tree of BUFx8 to BUFx24 and repair at both corners,route,-34.5,-2862,9.1 (FF),0,0,122749,17636,240.3 x 192.24,65 routed,r7_timing_closed_route.rst
 r7b,a1f0a43,as r7a with the repairs priced for period,route,-17.3,-267,10.2 (FF),0,0,124067,17818,240.3 x 192.24,65 routed,r7_timing_closed_route.rst
+r7c,a1f0a43,as r7b with 15 ps of setup margin in every repair,route,-17.3,-178,7.8 (FF),0,0,,,240.3 x 192.24,,r7_timing_closed_route.rst
