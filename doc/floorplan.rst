@@ -209,12 +209,47 @@ every cell lies within the 30 um that ASAP7 allows. Synthesis maps every registe
 DFFHQN flop, the only flops kept in use that have a scan twin, and after the floorplan
 ``flow/scan_swap.tcl`` replaces each with the SDFH flop of its drive and joins its
 scan enable to ``scan_en``. The scan inputs stay open until the chains are stitched
-after global placement, by clock domain and clock gate and then by place.
+after global placement.
 
 Placement is timing-driven at the slow corner (SS, 0.63 V, 100 C) with the layout
 constraints, which carry the 5% derates and the 20 ps setup uncertainty. After detailed
 placement, ``flow/place_repair.tcl`` repairs setup on the placed wires and legalizes
 again. Signals route on M2 to M6, and the clock on M4 to M6.
+
+Scan chains
+-----------
+
+``flow/scan_stitch.tcl`` stitches 48 chains after global placement, when every flop has
+its place but nothing is legalized yet. Chains 0 to 46 hold the ``clk`` flops and chain 47
+the ``hclk`` flops, so no chain crosses between the clocks. The flops of each clock are
+ordered by clock gate, from west to east, and within a gate along a Hilbert curve over
+the die, which keeps neighbours in a chain a few microns apart and gives each chain a
+compact region. The order is then cut into chains of equal length, and the chains take
+their scan ports from west to east. Each flop's inverted output drives the scan input
+of the next, since the ASAP7 scan flop has only an inverted output, so a pattern
+leaves a chain inverted when its length is odd.
+
+Every chain ends on a flop that the synchronous reset sets. These are found by case
+analysis, with the reset synchronizer's output and ``hresetn`` held active, and the
+end flop of each chain is taken from its own tail or, where the chain holds none, the
+nearest free one. ``scan_out`` therefore has a known value in functional operation
+after reset, and no chain ends on a synchronizer's first stage. Each scan port gets a
+buffer of its own, and the constant that synthesis left on ``scan_out`` is removed.
+``results/asap7/ciip/base/scan_chains.tsv`` lists each chain's clock, length, first flop
+and last flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops a chain
+   * - 0 to 46
+     - ``clk``
+     - 380 at most (17,776 in all)
+   * - 47
+     - ``hclk``
+     - 101
 
 Clocks
 ------
@@ -236,18 +271,12 @@ Clocks
      - Register block and the fabric side of the crossings
 
 ``clk`` enters at the middle of the south edge, so the tree's first level reaches the
-southwest window, the centre and the east edge over similar distances. The clock tree
-step is not run yet, and these are the rules it is set up for. The tree must keep
-insertion at or under 380 ps and skew at or under 60 ps at the slow corner. Clock wires
-are estimated on M5 (19 ohm/um) rather than at the platform's average of 51 ohm/um.
-The SRAM clock pins are to be taken off the net while the tree is built and hung on the
-register tree afterwards, so that each SRAM is clocked with its own read and write
-registers rather than on a separate macro tree. The registers on port paths (the
-inter, command, neighbor and prediction stream registers along the west, north and
-east edges) must sit on balanced branches within 25 ps of the mean arrival at every
-corner, because sign-off holds them to 5% of the period. ``rst_n`` enters beside
-``clk`` and reaches the two-flop synchronizer and the four handshake gates, bounded to
-one period.
+southwest window, the centre and the east edge over similar distances. The tree must
+keep insertion at or under 380 ps and skew at or under 60 ps at every corner, and the
+registers on port paths (the inter, command, neighbor and prediction stream registers
+along the west, north and east edges) must lie within 25 ps of the mean arrival,
+because sign-off holds them to 5% of the period. ``rst_n`` enters beside ``clk`` and
+reaches the two-flop synchronizer and the four handshake gates, bounded to one period.
 
 ``hclk`` serves only the register block, which sits next to its pins, so its tree is
 short. The two clocks are asynchronous. Every path between them is bounded to one core
@@ -256,6 +285,65 @@ period with no hold check, and none is cut entirely.
 Port budgets count from the mean clock arrival at the registers. After the tree is
 built, ``flow/post_cts.tcl`` reads the layout constraints again, so that the budgets
 follow the built tree, and repairs timing before legalizing.
+
+Clock tree
+----------
+
+The tree is built from BUFx8, BUFx12f, BUFx16f and BUFx24 buffers with a BUFx24 root.
+With the libraries' full choice the tree builder picked small root buffers and reached
+about 410 ps of insertion at SS. The tree builder's skew bound is 30 ps, and clock wires
+are estimated on M5 (19 ohm/um) rather than at the platform's average of 51 ohm/um.
+
+The SRAM clock pins are taken off their nets while the tree is built
+(``flow/clock_tree.tcl``), because the tree builder would otherwise put the macros on a
+tree of their own, clocked apart from their registers. Afterwards each macro gets a
+BUFx12 at its clock pin, since the pin is a 25 fF load. Its input is taken from one of
+the sixteen nets one or two levels above the leaves whose drivers stand nearest the
+pin, the one that clocks the macro nearest the registers' mean arrival. The tree is
+then evened out with the macros on it. Hung straight on the nearest leaf net instead,
+the macros saw 226 ps of slew and arrived about 90 ps after the registers.
+
+The figures below are measured by ``make clock-figures`` on the routed layout with its
+extracted parasitics (run r7b).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion (ps)
+     - Skew (ps)
+     - Port registers from the mean (ps)
+   * - SS
+     - 356.4
+     - 41.0
+     - 11.1
+   * - TT
+     - 271.8
+     - 31.2
+     - 8.4
+   * - FF
+     - 222.8
+     - 26.2
+     - 9.3
+
+``scan_en`` reaches its 17,890 pins through a buffer tree that the placement's repair
+builds for slew and load.
+
+Routing and repair
+------------------
+
+The stages after placement repair setup and hold at the slow and the fast corner
+together, with a hold margin of 10 ps. Global routing derates M2 to M5 by 0.25 and M6 by
+0.10 (``flow/global_route.tcl``), since the M6 supply straps already take their tracks
+out of the grid, and a flat derate of 0.25 left 69 gcell edges over capacity, 54 of them
+on M6. With these derates the first global route has no overflow. Detailed routing runs
+on M2 to M6 and leaves M7 free, and antennas are checked and repaired after it.
+
+``flow/eco.tcl`` then times the routed design on extracted wires, repairs setup, hold
+and limits in rounds that route and extract again, keeps only the rounds that gain, and
+fills the rows with filler cells. Decap cells are left out of the fill, because their
+M1 shapes were not seen by the router. The final stage writes the database and the DEF
+before extraction, the netlist, the parasitics and the merged GDS.
 
 Constraints
 -----------
@@ -304,6 +392,23 @@ left as it is.
      - Runs sign-off's early checks of constraints and taps on the placed DEF
    * - ``make layout-image``
      - Draws the placed design for this guide
+   * - ``make cts``
+     - Clock tree with the SRAM clock pins on it, and repair at both corners
+   * - ``make grt``, ``make route``
+     - Global routing with its repair, then detailed routing and antenna repair
+   * - ``make eco``
+     - Repair rounds on extracted wires and filler cells
+   * - ``make final``
+     - Final database, DEF, netlist, parasitics and merged GDS
+   * - ``make routed-checks``
+     - Times the routed design in each mode at both corners and counts what the flow
+       check judges
+   * - ``make flow-ci``
+     - Placement to the routed checks, then the flow check against ``signoff/pending``
+   * - ``make equivalence``
+     - Proves the final netlist equal to the RTL, with ``scan_en`` held at 0
+   * - ``make routed-image``
+     - Draws the routed design for this guide
 
 ``make check-floorplan`` fails when the aspect ratio is off, when the starting
 utilization is above 62% or more than 2 points under it, when anything lies in the
@@ -313,5 +418,13 @@ wired above M6 or anything but a via pad lies on M7, when a register is not a sc
 flop, and, once the chains are stitched, when a chain does not reach its scan output
 or holds more than 450 flops.
 
+``make flow-ci`` fails on an unconstrained endpoint, a name in the constraints that
+matches nothing, an illegal macro, a supply pin on no supply net, an unrouted net, a
+router violation, or negative setup or hold slack in either mode at either corner,
+unless ``signoff/pending`` lists it. It takes about 6 minutes on 8 threads.
+
 The SRAM timing views are typical only, so every slack on an SRAM path is an estimate.
-The run records in ``runs/`` give the placed timing of each run.
+The run records in ``runs/`` give the placed and routed timing of each run.
+
+.. image:: ciip_routed.png
+   :alt: Routed layout
