@@ -29,6 +29,17 @@ module ciip_nbr_writer (
   // Largest set, 64x64, in words of each store
   localparam logic [8:0] LARGEST_SET_WORDS = 9'd85;
 
+  // First line words by header size codes {height, width}, entry 15 first
+  localparam logic [15:0][5:0] TEMPLATE_FIRST_WORDS = {
+    6'd34, 6'd26, 6'd22, 6'd20, 6'd26, 6'd18, 6'd14, 6'd12,
+    6'd22, 6'd14, 6'd10, 6'd8,  6'd20, 6'd12, 6'd8,  6'd6
+  };
+  localparam logic [15:0][5:0] LUMA_FIRST_WORDS = {
+    6'd33, 6'd25, 6'd21, 6'd19, 6'd25, 6'd17, 6'd13, 6'd11,
+    6'd21, 6'd13, 6'd9,  6'd7,  6'd19, 6'd11, 6'd7,  6'd5
+  };
+  localparam logic [3:0][5:0]  CHROMA_FIRST_WORDS = {6'd9, 6'd5, 6'd3, 6'd2};
+
   logic         unit_clk;
   logic         unit_active;
 
@@ -39,6 +50,7 @@ module ciip_nbr_writer (
   logic [1:0]   header_wcode;
   logic [1:0]   header_hcode;
   logic [5:0]   words_left;
+  logic         line_from_header;
   logic         line_last_beat;
   logic [3:0]   block_index;
   logic         blocks_last;
@@ -53,9 +65,9 @@ module ciip_nbr_writer (
   logic [4:0]   width_blocks;
   logic [4:0]   height_blocks;
   logic [4:0]   template_blocks;
-  logic [4:0]   port_width_blocks;
-  logic [4:0]   port_height_blocks;
   logic [5:0]   first_line_words;
+  logic         first_line_short;
+  logic [5:0]   line_words;
   logic [5:0]   next_line_words;
   logic [5:0]   words_after_beat;
   logic [2:0]   beat_words;
@@ -189,21 +201,26 @@ module ciip_nbr_writer (
   // Size the lines
   // In words of four samples, a template line is 2*NB + 2, a luma line
   // 2*NB + 1 and a chroma line W/8 + 1 or H/8 + 1, with NB = W/8 + H/8.
-  // The first line of a packet is sized from the header on the port, the
-  // later ones from the registered header.
-  assign width_blocks       = 5'd1 << header_wcode;
-  assign height_blocks      = 5'd1 << header_hcode;
-  assign template_blocks    = width_blocks + height_blocks;
-  assign port_width_blocks  = 5'd1 << nbr_data[3:2];
-  assign port_height_blocks = 5'd1 << nbr_data[5:4];
+  // All lines are sized from the registered header.
+  assign width_blocks    = 5'd1 << header_wcode;
+  assign height_blocks   = 5'd1 << header_hcode;
+  assign template_blocks = width_blocks + height_blocks;
 
+  // Look up the first line in the beat after the header
+  // The header arrives late in the cycle, so the first line's word count is
+  // taken from the registered size codes in the next beat instead of being
+  // loaded into words_left from the port. Only its last-beat flag comes from
+  // the port, because only a chroma line of a CU 8 or 16 wide fits in one beat.
   always_comb begin
     case (part)
-      2'd0:    first_line_words = {port_width_blocks + port_height_blocks, 1'b0} + 6'd2;
-      2'd1:    first_line_words = {port_width_blocks + port_height_blocks, 1'b0} + 6'd1;
-      default: first_line_words = {1'b0, port_width_blocks} + 6'd1;
+      2'd0:    first_line_words = TEMPLATE_FIRST_WORDS[{header_hcode, header_wcode}];
+      2'd1:    first_line_words = LUMA_FIRST_WORDS[{header_hcode, header_wcode}];
+      default: first_line_words = CHROMA_FIRST_WORDS[header_wcode];
     endcase
   end
+
+  assign first_line_short = part[1] & ~nbr_data[3];
+  assign line_words       = line_from_header ? first_line_words : words_left;
 
   always_comb begin
     next_line_is_blocks = (part == 2'd0) & (line == 2'd1);
@@ -230,8 +247,8 @@ module ciip_nbr_writer (
   assign line_to_left     = line[0];
   assign above_part_end   = (part == 2'd2) ? (line == 2'd2) : (line == 2'd0);
   assign left_part_end    = (part == 2'd2) ? (line == 2'd3) : (line == 2'd1);
-  assign beat_words       = line_last_beat ? words_left[2:0] : 3'd4;
-  assign words_after_beat = words_left - 6'd4;
+  assign beat_words       = line_last_beat ? line_words[2:0] : 3'd4;
+  assign words_after_beat = line_words - 6'd4;
   assign set_above_words  = {template_blocks, 2'b00} + {1'b0, width_blocks, 1'b0} + 7'd5;
   assign set_left_words   = {template_blocks, 2'b00} + {1'b0, height_blocks, 1'b0} + 7'd5;
 
@@ -278,8 +295,7 @@ module ciip_nbr_writer (
       line_after           = 2'd0;
       header_wcode_after   = nbr_data[3:2];
       header_hcode_after   = nbr_data[5:4];
-      words_left_after     = first_line_words;
-      line_last_beat_after = first_line_words <= 6'd4;
+      line_last_beat_after = first_line_short;
       block_index_after    = 4'd0;
       blocks_last_after    = 1'b0;
       if (part == 2'd0) begin
@@ -296,7 +312,7 @@ module ciip_nbr_writer (
         line_last_beat_after = next_line_is_blocks | (next_line_words <= 6'd4);
       end else begin
         words_left_after     = words_after_beat;
-        line_last_beat_after = words_left <= 6'd8;
+        line_last_beat_after = line_words <= 6'd8;
       end
       if (line_to_left)
         left_pointer_after = left_pointer + {5'd0, beat_words};
@@ -314,13 +330,15 @@ module ciip_nbr_writer (
 
   always_ff @(posedge unit_clk) begin
     if (core_reset) begin
-      expect_header <= 1'b1;
-      part          <= 2'd0;
-      line          <= 2'd0;
+      expect_header    <= 1'b1;
+      line_from_header <= 1'b0;
+      part             <= 2'd0;
+      line             <= 2'd0;
     end else if (beat_taken) begin
-      expect_header <= expect_header_after;
-      part          <= part_after;
-      line          <= line_after;
+      expect_header    <= expect_header_after;
+      line_from_header <= expect_header;
+      part             <= part_after;
+      line             <= line_after;
     end
   end
 
