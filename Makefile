@@ -14,4 +14,5 @@ include mk/model.mk
 include mk/flow.mk
 include mk/backend.mk
 include mk/checks.mk
+include mk/views.mk
 include mk/ci.mk
