@@ -27,11 +27,14 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 
 
 # Connect the layers
 # The via arrays up to M8 and between M8 and M9 are spread to the cut pitches that the
-# design rules need (V6 spacing, and the M8 to M9 vias in the GDS).
+# design rules need (V6 spacing, and the M8 to M9 vias in the GDS). The wide V6 via of the
+# power rules leaves an M7 pad 32 nm tall, under the 44 nm that M7 needs across its
+# length, so the plain V6 via, whose pad is 54 nm tall, is used instead.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.078 0.078} -split_cuts {M7 5.4}
+add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.078 0.078} -split_cuts {M7 5.4} \
+  -dont_use_vias {M7_M6widePWR1p152}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Join the SRAMs' M4 supply stripes to the M5 straps above them
