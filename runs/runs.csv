@@ -14,3 +14,7 @@ r6b,5901341,as r6a with each SRAM buffer's input chosen by trial for the mean ar
 r7a,a1f0a43,tree of BUFx8 to BUFx24 and repair at both corners,route,-34.5,-2862,9.1 (FF),0,0,122749,17636,240.3 x 192.24,65 routed,r7_timing_closed_route.rst
 r7b,a1f0a43,as r7a with the repairs priced for period,route,-17.3,-267,10.2 (FF),0,0,124067,17818,240.3 x 192.24,65 routed,r7_timing_closed_route.rst
 r7c,a1f0a43,as r7b with 15 ps of setup margin in every repair,route,-17.3,-178,7.8 (FF),0,0,,,240.3 x 192.24,,r7_timing_closed_route.rst
+r7b,a1f0a43,whole sign-off of r7b,signoff,-11.6,-47,9.8,0,418 M7.W.5 markers,,17818,240.3 x 192.24,,r8_signoff_and_grid.rst
+r8a,148cfe9,as r7b,route,-22.7,-567,9.9 (FF),0,0,123043,17876,240.3 x 192.24,,r8_signoff_and_grid.rst
+r8b,148cfe9,as r8a with the repairs priced for period at placement too,route,-41.8,,2.7 (FF),0,0,,,240.3 x 192.24,,r8_signoff_and_grid.rst
+r8c,148cfe9,as r8a with the plain V6 via in the grid,route,-23.0,-988,10.4 (FF),0,0,122375,17755,240.3 x 192.24,,r8_signoff_and_grid.rst
