@@ -31,21 +31,26 @@ are rebuilt from the flow's results and are never committed.
      - The routed database, every signal pin by edge with its offset and layer
    * - Timing models
      - ``ciip_top_SS.lib``, ``ciip_top_TT.lib``, ``ciip_top_FF.lib``
-     - The routed database and its parasitics, by ``write_timing_model``
+     - The routed database and the extracted parasitics, by ``write_timing_model``
    * - Netlist
      - ``ciip_top.v``
      - The flow's final netlist, scan chains stitched
    * - Parasitics
      - ``ciip_top_SS.spef``, ``ciip_top_TT.spef``, ``ciip_top_FF.spef``
-     - The flow's extraction of the routed layout
+     - The routed DEF, extracted in OpenROAD as sign-off extracts it
    * - Constraints
      - ``ciip_top_func.sdc``, ``ciip_top_shift.sdc``
      - Copies of the block's functional and scan shift constraints
 
-ASAP7 has one set of extraction rules, so the three SPEF files hold the same
-extraction. They are named by corner so that a chip flow can give each corner its
-own file. The constraints source the sign-off command's ``sdc.tcl`` for the port
-budgets, which count from the mean clock arrival at the block's registers.
+The parasitics are extracted with the kit's rules and with the via resistances of
+its ``setRC.tcl``, which its technology LEF lacks. The flow's own SPEF comes from
+another extractor, and the block's timing on it differed from sign-off's by up to
+10 ps at SS, so it is not handed off. ASAP7 has one set of extraction rules, so the
+three SPEF files hold the same extraction. They are named by corner so that a chip
+flow can give each corner its own file.
+
+The constraints source the sign-off command's ``sdc.tcl`` for the port budgets,
+which count from the mean clock arrival at the block's registers.
 
 Corners
 -------
@@ -65,7 +70,7 @@ corner's clock-to-output delays.
      - Setup, and hold at the slow corner
    * - ``ciip_top_TT.lib``
      - TT, 0.70 V, 25 C
-     - Typical timing and power
+     - Typical timing
    * - ``ciip_top_FF.lib``
      - FF, 0.77 V, 0 C
      - Hold
@@ -97,13 +102,17 @@ exactly that way.
 
 An input's hold arc is large at every corner because data is captured at the end of
 the block's clock tree. At SS, data must stay up to about 220 ps after the ``clk``
-edge at the stream ports, and up to 240 ps at the scan inputs. The top's clock to the three instances must therefore be balanced with
-the block's insertion delay, as the Tuskegee-CIIP floorplan and clocking guide,
-section Clocks, describes.
+edge at the stream ports, and up to 240 ps at the scan inputs. The top's clock to
+the three instances must therefore be balanced with the block's insertion delay,
+as the Tuskegee-CIIP floorplan and clocking guide, section Clocks, describes.
 
 The block's constraints bound the paths from ``rst_n`` with ``set_max_delay`` and
 take no hold check on them. The models hold them as a setup arc of ``rst_n`` to
 ``clk`` with no hold arc. The paths between the two clocks have no arcs.
+
+The models describe functional operation, with ``scan_en`` held at 0, and carry no
+power data. Scan shift at the top is timed on the netlist and parasitics, with
+``ciip_top_shift.sdc``.
 
 Pins
 ----
@@ -177,9 +186,9 @@ Build the routed layout first (``make final``), then the views and their check:
 
 ``make views`` takes the flow's final results from
 ``build/flow/results/asap7/ciip/base``. Set ``VIEWS_SOURCE`` to take them from
-another folder of results. It writes the abstract, then one model for each corner,
-each in a session of its own, and copies the other views. The logs are in
-``build/views/run``.
+another folder of results. It writes the abstract, extracts the parasitics, writes
+one model for each corner in a session of its own, and copies the other views. The
+logs are in ``build/views/run``.
 
 ``make check-views`` fails when a view is missing and holds the abstract to the
 rules above: pins against the netlist's ports, signal and supply layers, M7, the
@@ -189,9 +198,9 @@ libraries, with the functional constraints less the driving cell. It also times
 each model as the only instance of a top with the same ports and constraints. With
 zero port delays and no clock uncertainty, it compares every arc (setup and hold of
 each input to ``clk`` or ``hclk`` for each transition, and the earliest and latest
-clock-to-output of each output). An arc that differs by more than 5 ps, or that one
-side has and the other lacks, fails the check. It prints the worst arc of each corner
-as ``FIGURE liberty_arc_error_ps_SS`` (and ``_TT``, ``_FF``), and a last line that
-starts with ``PASS`` or ``FAIL``. The block's arcs take about five minutes a corner
-and are kept in ``build/views/check``. They are measured again only when the
-netlist, parasitics or constraints change.
+clock-to-output of each output). An arc that differs by more than 5 ps, or that
+one side has and the other lacks, fails the check. It prints the worst arc of each
+corner as ``FIGURE liberty_arc_error_ps_SS`` (and ``_TT``, ``_FF``), and a last
+line that starts with ``PASS`` or ``FAIL``. The block's arcs take about five
+minutes a corner and are kept in ``build/views/check``. They are measured again
+only when the netlist, parasitics or constraints change.

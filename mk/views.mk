@@ -11,26 +11,28 @@ VIEWS_THREADS = 4
 # Inputs, by default the flow's final results
 VIEWS_SOURCE ?= $(FLOW_RESULTS)
 VIEWS_DB ?= $(VIEWS_SOURCE)/6_final.odb
+VIEWS_DEF ?= $(VIEWS_SOURCE)/6_final.def
 VIEWS_NETLIST ?= $(VIEWS_SOURCE)/6_final.v
-VIEWS_SPEF ?= $(VIEWS_SOURCE)/6_final.spef
 VIEWS_GDS ?= $(VIEWS_SOURCE)/6_final.gds
 
 # Stop with a message when an input is missing: $(call views_input,FILE)
 views_input = @test -f $(1) || { echo "$@: $(1) is missing, run make final first"; exit 1; }
 
-# One session of the view script: $(call views_session,STEP)
-views_session = $(VIEWS_LAYOUT_SETTINGS) VIEWS_STEP=$(1) VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) \
-  VIEWS_SDC=$(VIEWS_RUN)/ciip_func_no_driver.sdc VIEWS_SPEF=$(VIEWS_SPEF) \
-  $(LAYOUT_TOOL) -exit -no_init -threads $(VIEWS_THREADS) scripts/write_views.tcl > $(VIEWS_RUN)/$(1).log 2>&1 \
+# One session of the view script: $(call views_session,STEP,TOOL,SPEF)
+views_session = $(VIEWS_LAYOUT_SETTINGS) VIEWS_STEP=$(1) VIEWS_DB=$(VIEWS_DB) VIEWS_DEF=$(VIEWS_DEF) VIEWS_DIR=$(VIEWS_DIR) \
+  VIEWS_SDC=$(VIEWS_RUN)/ciip_func_no_driver.sdc VIEWS_SPEF=$(3) \
+  $(2) -exit -no_init -threads $(VIEWS_THREADS) scripts/write_views.tcl > $(VIEWS_RUN)/$(1).log 2>&1 \
   || { tail -20 $(VIEWS_RUN)/$(1).log; exit 1; }
 
 .PHONY: views check-views
 
-# Abstract, Liberty at SS, TT and FF, netlist, parasitics, constraints and GDS
+# Abstract, Liberty at SS, TT and FF, netlist, parasitics, constraints and GDS. The parasitics
+# are extracted in OpenROAD as sign-off extracts them, because timing on the router's own
+# extraction, the flow's SPEF, came out up to 10 ps off sign-off's at SS.
 views:
 	$(call views_input,$(VIEWS_DB))
+	$(call views_input,$(VIEWS_DEF))
 	$(call views_input,$(VIEWS_NETLIST))
-	$(call views_input,$(VIEWS_SPEF))
 	$(call views_input,$(VIEWS_GDS))
 	@mkdir -p $(VIEWS_RUN)
 	rm -f $(VIEWS_DIR)/ciip_top*
@@ -38,13 +40,15 @@ views:
 	cp $(VIEWS_GDS) $(VIEWS_DIR)/ciip_top.gds
 	cp constraints/ciip_func.sdc $(VIEWS_DIR)/ciip_top_func.sdc
 	cp constraints/ciip_shift.sdc $(VIEWS_DIR)/ciip_top_shift.sdc
-	for corner in SS TT FF; do cp $(VIEWS_SPEF) $(VIEWS_DIR)/ciip_top_$$corner.spef; done
 	sed '/^[[:space:]]*set_driving_cell/d' constraints/ciip_func.sdc > $(VIEWS_RUN)/ciip_func_no_driver.sdc
-	$(call views_session,abstract)
-	$(call views_session,SS)
-	$(call views_session,TT)
-	$(call views_session,FF)
-	@grep -h "^write_views:" $(VIEWS_RUN)/abstract.log $(VIEWS_RUN)/SS.log $(VIEWS_RUN)/TT.log $(VIEWS_RUN)/FF.log
+	$(call views_session,abstract,$(LAYOUT_TOOL))
+	$(call views_session,parasitics,openroad,$(VIEWS_DIR)/ciip_top_SS.spef)
+	cp $(VIEWS_DIR)/ciip_top_SS.spef $(VIEWS_DIR)/ciip_top_TT.spef
+	cp $(VIEWS_DIR)/ciip_top_SS.spef $(VIEWS_DIR)/ciip_top_FF.spef
+	$(call views_session,SS,$(LAYOUT_TOOL),$(VIEWS_DIR)/ciip_top_SS.spef)
+	$(call views_session,TT,$(LAYOUT_TOOL),$(VIEWS_DIR)/ciip_top_TT.spef)
+	$(call views_session,FF,$(LAYOUT_TOOL),$(VIEWS_DIR)/ciip_top_FF.spef)
+	@grep -h "^write_views:" $(addprefix $(VIEWS_RUN)/,abstract.log parasitics.log SS.log TT.log FF.log)
 	@ls -l $(VIEWS_DIR)/ciip_top*
 
 # Liberty arcs against the routed block at each corner, and the abstract's rules

@@ -401,7 +401,7 @@ if {"ciip_top.lef" ni $missing} {
     }
   }
   if {$inside} {
-    problem "abstract: $inside shapes lie in the ${keepout} um keep-out at the northeast corner"
+    problem "abstract: shapes in the ${keepout} um keep-out at the northeast corner: $inside"
   }
 
   # Pin order along each edge, from the south or west end, as the floorplan gives it
@@ -517,7 +517,7 @@ foreach corner $corners {
   set inputs [list $views/ciip_top.v $views/ciip_top_$corner.spef $model_sdc [info script]]
   set key [lmap file $inputs { list [file tail $file] [file size $file] [file mtime $file] }]
   # The constraints copy is written anew on every run, so it counts by its text
-  set key [lreplace $key 2 2 [list $model_sdc [string length $text] [zlib crc32 $text]]]
+  set key [lreplace $key 2 2 [list [file tail $model_sdc] [string length $text] [zlib crc32 $text]]]
   set key_file $work/arcs_block_$corner.key
   set reuse 0
   if {[file readable $block_arcs] && [file size $block_arcs] > 0 && [file readable $key_file]} {
@@ -574,10 +574,10 @@ foreach corner $corners {
     puts "check_views: $corner: the model has [join $arc { }] ([lindex [dict get $model $arc] 0] ps), which the block does not"
   }
   if {[llength $absent]} {
-    problem "$corner: [llength $absent] arcs of the block missing from the model"
+    problem "$corner: arcs of the block missing from the model: [llength $absent]"
   }
   if {[llength $extra]} {
-    problem "$corner: [llength $extra] arcs of the model that the block does not have"
+    problem "$corner: arcs of the model that the block does not have: [llength $extra]"
   }
   set worst -1.0
   set worst_arc {}
@@ -606,14 +606,14 @@ foreach corner $corners {
   puts [format "FIGURE liberty_arc_error_ps_%s %.2f" $corner $worst]
   dict set figures $corner $worst
   if {$over} {
-    problem "$corner: $over arcs differ by more than $limit_ps ps, worst [format %.2f $worst] ps"
+    problem "$corner: arcs over the limit of $limit_ps ps: $over, the worst [format %.2f $worst] ps"
   }
 }
 
 # Verdict
 set summary [join [lmap {corner value} $figures { format "%s %.2f" $corner $value }] ", "]
 if {[llength $problems]} {
-  puts "FAIL check_views: [llength $problems] problems, liberty_arc_error_ps $summary (limit $limit_ps ps)"
+  puts "FAIL check_views: liberty_arc_error_ps $summary (limit $limit_ps ps), problems found: [llength $problems]"
   exit 1
 }
 puts "PASS check_views: liberty_arc_error_ps $summary (limit $limit_ps ps)"

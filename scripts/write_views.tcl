@@ -81,9 +81,49 @@ if {$step eq "abstract"} {
   exit 0
 }
 
+# Parasitics of the routed layout, extracted as sign-off extracts them
+if {$step eq "parasitics"} {
+  foreach name {VIEWS_DEF VIEWS_SPEF} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+      fail "$name is not set"
+    }
+  }
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach flavor {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+  }
+  foreach macro $macros {
+    read_lef $platform/lef/$macro.lef
+  }
+  puts "write_views: reading $::env(VIEWS_DEF)"
+  read_def $::env(VIEWS_DEF)
+
+  # Give each cut layer the resistance of the kit's setRC.tcl, which its technology LEF lacks
+  set channel [open $platform/setRC.tcl]
+  set cuts 0
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kohm]} {
+      [[ord::get_db_tech] findLayer $cut] setResistance [expr {$kohm * 1000.0}]
+      incr cuts
+    }
+  }
+  close $channel
+  if {!$cuts} {
+    fail "no via resistance in $platform/setRC.tcl"
+  }
+  puts "write_views: resistance set on $cuts cut layers"
+
+  # Extract with the kit's one set of rules
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $::env(VIEWS_SPEF)
+  puts "write_views: wrote $::env(VIEWS_SPEF)"
+  exit 0
+}
+
 # Timing model of one corner, in a session with that corner's libraries alone
 if {$step ni {SS TT FF}} {
-  fail "unknown step $step, give abstract, SS, TT or FF"
+  fail "unknown step $step, give abstract, parasitics, SS, TT or FF"
 }
 foreach name {VIEWS_SDC VIEWS_SPEF} {
   if {![info exists ::env($name)] || ![file readable $::env($name)]} {
