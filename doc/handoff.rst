@@ -171,8 +171,8 @@ M7
 
 The block has no pin and no wire on M7, so the chip can route over the array on
 that layer. The only M7 shapes are the landing pads of the supply vias from M6 to
-M8, each 0.288 x 0.032 um. They lie under the M8 straps and stand as obstructions
-in the abstract.
+M8, each well under a micron on a side. They lie under the M8 straps and stand as
+obstructions in the abstract, and ``make check-views`` fails on any larger M7 shape.
 
 Rebuilding and checking
 -----------------------
