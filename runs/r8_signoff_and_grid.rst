@@ -60,8 +60,16 @@ improve.
      - -23.0
      - -0.99
 
+Two more global placement seeds of r8c gave -28.6 ps (TNS -0.30 ns) and -54.2 ps
+routed, against placed slacks of +0.6 and -48.9 ps, so the default seed was kept and
+r8c went to the second whole sign-off. Its DRC alone (``--only drc``) passed first, with
+no M7.W.5 marker left.
+
 Pricing the placement's repair for period gave a better placed slack but a worse tree
 and routed result, so the placement keeps the default price. In r8a and r8c the worst
 endpoints are ``u_scheduler.job_magnitude``, ``u_scheduler.issue_recon_addr`` and
 ``u_geometry.group_offsets``, between -23 and -15 ps. Hold, the scan shift mode, router
-violations and global-route overflow were clean in both.
+violations were clean in both. r8c's first global route left two gcell edges over the
+derated capacity, on M2 and M4 in the strip between the south edge and the window
+stores near x = 37 um, where the scan ports' wires run along the edge. Both had free
+tracks and detailed routing finished with no violation.
