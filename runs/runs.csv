@@ -18,5 +18,5 @@ r7b,a1f0a43,whole sign-off of r7b,signoff,-11.6,-47,9.8,0,418 M7.W.5 markers,,17
 r8a,148cfe9,as r7b,route,-22.7,-567,9.9 (FF),0,0,123043,17876,240.3 x 192.24,,r8_signoff_and_grid.rst
 r8b,148cfe9,as r8a with the repairs priced for period at placement too,route,-41.8,,2.7 (FF),0,0,,,240.3 x 192.24,,r8_signoff_and_grid.rst
 r8c,148cfe9,as r8a with the plain V6 via in the grid,route,-23.0,-988,10.4 (FF),2 edges over derated capacity,0,122375,17755,240.3 x 192.24,,r8_signoff_and_grid.rst
-r8d,148cfe9,as r8c with placement seed 2,route,-28.6,-304,10.2 (FF),0,0,,,240.3 x 192.24,,r8_signoff_and_grid.rst
-r8e,148cfe9,as r8c with placement seed 3,route,-54.2,-18021,9.5 (FF),0,0,,,240.3 x 192.24,,r8_signoff_and_grid.rst
+r8d,148cfe9,as r8c with placement seed 2,route,-28.6,-304,10.2 (FF),1 edge over derated capacity,0,,,240.3 x 192.24,,r8_signoff_and_grid.rst
+r8e,148cfe9,as r8c with placement seed 3,route,-54.2,-18021,9.5 (FF),2 edges over derated capacity,0,,,240.3 x 192.24,,r8_signoff_and_grid.rst
