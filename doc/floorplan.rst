@@ -246,7 +246,7 @@ and last flop.
      - Flops a chain
    * - 0 to 46
      - ``clk``
-     - 380 at most (17,776 in all)
+     - 382 at most (17,776 in all)
    * - 47
      - ``hclk``
      - 101
@@ -304,7 +304,7 @@ then evened out with the macros on it. Hung straight on the nearest leaf net ins
 the macros saw 226 ps of slew and arrived about 90 ps after the registers.
 
 The figures below are measured by ``make clock-figures`` on the routed layout with its
-extracted parasitics (run r7b).
+extracted parasitics (run r8c).
 
 .. list-table::
    :header-rows: 1
@@ -314,17 +314,17 @@ extracted parasitics (run r7b).
      - Skew (ps)
      - Port registers from the mean (ps)
    * - SS
-     - 356.4
-     - 41.0
-     - 11.1
+     - 367.3
+     - 27.7
+     - 14.4
    * - TT
-     - 271.8
-     - 31.2
-     - 8.4
+     - 281.0
+     - 26.5
+     - 13.2
    * - FF
-     - 222.8
-     - 26.2
-     - 9.3
+     - 234.0
+     - 28.4
+     - 13.2
 
 ``scan_en`` reaches its 17,890 pins through a buffer tree that the placement's repair
 builds for slew and load.
@@ -336,7 +336,9 @@ The stages after placement repair setup and hold at the slow and the fast corner
 together, with a hold margin of 10 ps. Global routing derates M2 to M5 by 0.25 and M6 by
 0.10 (``flow/global_route.tcl``), since the M6 supply straps already take their tracks
 out of the grid, and a flat derate of 0.25 left 69 gcell edges over capacity, 54 of them
-on M6. With these derates the first global route has no overflow. Detailed routing runs
+on M6. With these derates the first global route leaves at most two gcell edges over
+the derated capacity, in the strip between the south edge and the window stores where
+the scan ports' wires run, and these have free tracks. Detailed routing runs
 on M2 to M6 and leaves M7 free, and antennas are checked and repaired after it.
 
 ``flow/eco.tcl`` then times the routed design on extracted wires, repairs setup, hold
@@ -421,7 +423,7 @@ or holds more than 450 flops.
 ``make flow-ci`` fails on an unconstrained endpoint, a name in the constraints that
 matches nothing, an illegal macro, a supply pin on no supply net, an unrouted net, a
 router violation, or negative setup or hold slack in either mode at either corner,
-unless ``signoff/pending`` lists it. It takes about 6 minutes on 8 threads.
+unless ``signoff/pending`` lists it. It takes 5 to 7 minutes on 8 threads.
 
 The SRAM timing views are typical only, so every slack on an SRAM path is an estimate.
 The run records in ``runs/`` give the placed and routed timing of each run.
