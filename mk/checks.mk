@@ -32,7 +32,7 @@ cell_twins = mkdir -p $(dir $(2)) && sed -E 's/_ASAP7_75t_(L|SL|SRAM)\b/_ASAP7_7
 .PHONY: own-checks slvt-share clock-figures scan-sim xprop-sim xprop-rtl xprop-netlist
 
 # Run every own check; make -k reports them all
-own-checks: slvt-share clock-figures scan-sim xprop-sim
+own-checks: slvt-share clock-figures scan-sim xprop-sim check-views
 
 # SLVT share of the final layout's cells
 slvt-share:

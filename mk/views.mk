@@ -52,5 +52,5 @@ views:
 	@ls -l $(VIEWS_DIR)/ciip_top*
 
 # Liberty arcs against the routed block at each corner, and the abstract's rules
-check-views:
+check-views: views
 	VIEWS_DIR=$(VIEWS_DIR) CHECK_DIR=$(VIEWS_DIR)/check sta -exit -no_init -threads $(VIEWS_THREADS) scripts/check_views.tcl
