@@ -69,13 +69,13 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.def
 	$(call layout,do-finish $(BACKEND_LAYOUT_SETTINGS))
 	$(call layout,do-gds $(BACKEND_LAYOUT_SETTINGS))
 
-# Flow at full size through detailed routing and its repair, then the flow check against
-# the open items of signoff/pending
+# Flow at full size through detailed routing and its repair, and the final netlist that the
+# equivalence check reads, then the flow check against the open items of signoff/pending
 FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/ciip/base
 
 flow-ci:
 	$(MAKE) --no-print-directory place
-	$(MAKE) --no-print-directory cts grt route eco routed-checks
+	$(MAKE) --no-print-directory cts grt route eco final routed-checks
 	tclsh scripts/flow_check.tcl $(FLOW_REPORTS) signoff/pending
 
 # Draw the routed design for the documents
