@@ -406,7 +406,8 @@ left as it is.
      - Times the routed design in each mode at both corners and counts what the flow
        check judges
    * - ``make flow-ci``
-     - Placement to the routed checks, then the flow check against ``signoff/pending``
+     - Placement to the final netlist and the routed checks, then the flow check against
+       ``signoff/pending``
    * - ``make equivalence``
      - Proves the final netlist equal to the RTL, with ``scan_en`` held at 0
    * - ``make routed-image``
@@ -423,7 +424,7 @@ or holds more than 450 flops.
 ``make flow-ci`` fails on an unconstrained endpoint, a name in the constraints that
 matches nothing, an illegal macro, a supply pin on no supply net, an unrouted net, a
 router violation, or negative setup or hold slack in either mode at either corner,
-unless ``signoff/pending`` lists it. It takes 5 to 7 minutes on 8 threads.
+unless ``signoff/pending`` lists it. It takes about 8 minutes on 8 threads.
 
 The SRAM timing views are typical only, so every slack on an SRAM path is an estimate.
 The run records in ``runs/`` give the placed and routed timing of each run.
