@@ -221,7 +221,8 @@ foreach net [$block getNets] {
   }
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+      # Take the grid's fill patches on its via pads as pads, not straps
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7" && [$box getWireShapeType] ne "DRCFILL"} {
         lappend high "[$net getName] strap on M7"
       }
     }
