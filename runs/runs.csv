@@ -20,3 +20,4 @@ r8b,148cfe9,as r8a with the repairs priced for period at placement too,route,-41
 r8c,148cfe9,as r8a with the plain V6 via in the grid,route,-23.0,-988,10.4 (FF),2 edges over derated capacity,0,122375,17755,240.3 x 192.24,,r8_signoff_and_grid.rst
 r8d,148cfe9,as r8c with placement seed 2,route,-28.6,-304,10.2 (FF),1 edge over derated capacity,0,,,240.3 x 192.24,,r8_signoff_and_grid.rst
 r8e,148cfe9,as r8c with placement seed 3,route,-54.2,-18021,9.5 (FF),2 edges over derated capacity,0,,,240.3 x 192.24,,r8_signoff_and_grid.rst
+r10,148cfe9,ECO stage of r9 with the SLVT libraries loaded,eco,-23.1,-1037,10.4 (FF),,,,,240.3 x 192.24,,r10_slvt_eco.rst
