@@ -12,9 +12,9 @@ EQUIVALENCE_INPUTS = $(EQUIVALENCE_DIR)/inputs
 EQUIVALENCE_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 EQUIVALENCE_STAGES ?= $(FLOW_BUILD)/synth/stages
 
-# Slow-corner LVT and RVT cells and the SRAM macros, for the functions of the cells
+# Slow-corner RVT, LVT and SLVT cells and the SRAM macros, for the functions of the cells
 EQUIVALENCE_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-EQUIVALENCE_LIBS = $(foreach vt,R L,$(addprefix $(EQUIVALENCE_LIB_DIR)/asap7sc7p5t_,AO_$(vt)VT_SS_nldm_211120.lib.gz \
+EQUIVALENCE_LIBS = $(foreach vt,R L SL,$(addprefix $(EQUIVALENCE_LIB_DIR)/asap7sc7p5t_,AO_$(vt)VT_SS_nldm_211120.lib.gz \
   INVBUF_$(vt)VT_SS_nldm_220122.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
   SEQ_$(vt)VT_SS_nldm_220123.lib)) \
   $(foreach macro,fakeram_256x128 fakeram7_64x256 fakeram_256x64,$(EQUIVALENCE_LIB_DIR)/$(macro).lib)
