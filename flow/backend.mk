@@ -12,9 +12,16 @@ CIIP_MACRO_LIBS = $(foreach macro,$(CIIP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macr
 CIIP_LATE_STAGES = do-cts do-4_% do-route do-grt do-5_% do-finish do-final do-6_% do-gds% do-generate_abstract run
 ifneq ($(filter $(CIIP_LATE_STAGES),$(MAKECMDGOALS)),)
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(CIIP_MACRO_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CIIP_MACRO_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(subst PLACEHOLDER,SL,$(WC_NLDM_LIB_FILES_T)) $(CIIP_MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(subst PLACEHOLDER,SL,$(BC_NLDM_LIB_FILES_T)) $(CIIP_MACRO_LIBS)
 endif
+
+# SLVT cells join in the repair on extracted wires alone. A cell changes flavor there with
+# no new wires, and only the paths that still miss take the leakier cells.
+export CIIP_ECO_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export CIIP_ECO_SWAP_ROUNDS = 6
+export CIIP_ECO_SWAP_MARGIN = 3
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 # Timing repair margins, in ps
 export SETUP_SLACK_MARGIN = 0
@@ -43,6 +50,6 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_st
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export CIIP_ECO_HOLD_MARGIN = 5
 
-# Fill the rows with plain filler cells after routing. Decap cells carry M1 shapes that
-# the router never saw.
-export FILL_CELLS = $(foreach vt,L R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+# Fill the rows with plain filler cells of each flavor after routing. Decap cells carry
+# M1 shapes that the router never saw.
+export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))

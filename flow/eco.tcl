@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_2_route.odb
+read_lef -library $::env(CIIP_ECO_LEF)
 source $::env(LAYER_PARASITICS_FILE)
 
 # Read the constraints from the project's root, against the built tree
@@ -30,6 +31,14 @@ puts "eco: after repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# Extract again, then give the paths that still miss setup SLVT cells
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef $spef
+source $::env(CIIP_ROOT)/flow/eco_vt_swap.tcl
+report_worst_slack -max
+report_worst_slack -min
 
 # Fill the rows, then route once more, since extraction drops the router's metal patches
 filler_placement $::env(FILL_CELLS)
