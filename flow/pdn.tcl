@@ -20,8 +20,8 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offs
 # Add M8 straps over every third M6 strap, and M9 across them
 # The M6 straps alternate between the nets every 2.7 um, so an M8 strap every 8.1 um
 # lies over an M6 strap of its own net. The stacked vias between them are split into
-# single cuts 5.4 um apart, so M7 holds only small landing pads and stays free for the
-# routes over the array.
+# single cuts 1.08 um apart, so M7 holds only small landing pads and stays free for the
+# routes over the array. Cuts 5.4 um apart left 3.2% of static drop on VDD.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 6.5 -pitch 16.2 -offset 5.257
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 
@@ -33,7 +33,7 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.078 0.078} -split_cuts {M7 5.4} \
+add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.078 0.078} -split_cuts {M7 1.08} \
   -dont_use_vias {M7_M6widePWR1p152}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
