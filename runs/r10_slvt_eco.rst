@@ -30,12 +30,7 @@ cost in area.
      - -1.04 ns
      - +10.4 ps
 
-The failing cones are logic depth in the scheduler and geometry units, which
-sizing and Vt choice barely shorten. This was the fourth attempt at the last
-23 ps after the repair margins (r7c), the placement's repair price (r8b) and
-placement seeds 2 and 3 (r9), so the miss stays listed in
-``signoff/pending`` with its figure. The flow keeps LVT and RVT, and r10's
-database was not carried forward. Closing it needs the scheduler's
-``job_magnitude`` and ``issue_recon_addr`` and the geometry's
-``group_offsets`` registered a cycle earlier, which is an RTL change after
-freeze with this record as its reason.
+The repair's own Vt choice did not take up the SLVT cells, because it priced
+the area of each step above its gain. The ECO stage therefore gained a step
+of its own that swaps the cells of the paths still failing after the repair
+rounds to their SLVT twins, which is run r11.
