@@ -23,6 +23,12 @@ export CIIP_ECO_SWAP_ROUNDS = 6
 export CIIP_ECO_SWAP_MARGIN = 3
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
+# The GDS merge places each cell by its LEF size, so it reads the SLVT cells' LEF too.
+# Without it, flipped SLVT cells stood one row low in the GDS.
+ifneq ($(filter do-gds% do-klayout%,$(MAKECMDGOALS)),)
+export ADDITIONAL_LEFS += $(CIIP_ECO_LEF)
+endif
+
 # Timing repair margins, in ps
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
