@@ -21,3 +21,4 @@ r8c,148cfe9,as r8a with the plain V6 via in the grid,route,-23.0,-988,10.4 (FF),
 r8d,148cfe9,as r8c with placement seed 2,route,-28.6,-304,10.2 (FF),1 edge over derated capacity,0,,,240.3 x 192.24,,r8_signoff_and_grid.rst
 r8e,148cfe9,as r8c with placement seed 3,route,-54.2,-18021,9.5 (FF),2 edges over derated capacity,0,,,240.3 x 192.24,,r8_signoff_and_grid.rst
 r10,148cfe9,ECO stage of r9 with the SLVT libraries loaded,eco,-23.1,-1037,10.4 (FF),,,,,240.3 x 192.24,,r10_slvt_eco.rst
+r11,148cfe9,as r9 with the SLVT swap after the repair rounds and supply vias every 1.08 um,route,3.0,0,9.7 (FF),2 edges over derated capacity,0,122259,17697,240.3 x 192.24,,r11_slvt_swap_and_grid.rst
