@@ -18,7 +18,7 @@ POPPY_FLAGS := --timescale 1ns/1ps --top $(SIM_TOP) --cache $(POPPY_DIR)/cache -
 # Judge a run log by its last line of bench output
 sim_verdict = grep -v -e '^- ' -e '^FIGURE ' $(1) | sed '/^[[:space:]]*$$/d' | tail -n 1 | grep -qx 'BENCH PASS'
 
-.PHONY: sim sim-poppy sim-one sim-poppy-one
+.PHONY: sim sim-four-state sim-one sim-four-state-one
 
 $(VERILATOR_BENCH): $(SIM_RTL) $(SIM_BENCH)
 	@mkdir -p $(VERILATOR_DIR)
@@ -38,7 +38,7 @@ sim-one: $(VERILATOR_BENCH)
 	$(VERILATOR_BENCH) +test=$(TEST) +period_ns=$(SIM_PERIOD_NS) | tee $(VERILATOR_DIR)/$(TEST).log
 	@$(call sim_verdict,$(VERILATOR_DIR)/$(TEST).log)
 
-sim-poppy:
+sim-four-state:
 	@mkdir -p $(POPPY_DIR)
 	@failed=0; for run in $(SIM_RUNS); do \
 	  log=$(POPPY_DIR)/$$run.log; \
@@ -48,7 +48,7 @@ sim-poppy:
 	  else echo "FAIL $$run ($$log)"; grep -m 3 -e 'BENCH FAIL' -e 'rror' $$log; failed=1; fi; \
 	done; exit $$failed
 
-sim-poppy-one:
+sim-four-state-one:
 	@mkdir -p $(POPPY_DIR)
 	$(POPPY) sim $(POPPY_FLAGS) $(SIM_RTL) $(SIM_BENCH) +test=$(TEST) +period_ns=$(SIM_PERIOD_NS) \
 	  | tee $(POPPY_DIR)/$(TEST).log
