@@ -1,5 +1,5 @@
 r11: SLVT swap after the repair rounds, denser supply vias
-=========================================================
+==========================================================
 
 Run r11 took RTL 148cfe9 through the whole flow again with two changes that answer
 the second whole sign-off (s2), and with one fix to the GDS merge that the new cells
