@@ -2,6 +2,8 @@
 
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
+# Extra options of the whole run, such as --record to renew runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 .PHONY: ci signoff-function signoff
 
@@ -13,7 +15,7 @@ signoff-function:
 # the own checks' verdict is kept so the command still runs after one of them fails
 signoff: final
 	@status=0; $(MAKE) --no-print-directory -k own-checks || status=1; \
-	signoff run signoff/ciip.toml -j $(SIGNOFF_JOBS) -D flow=$(FLOW_BUILD) --out $(BUILD)/signoff/ciip || status=1; \
+	signoff run signoff/ciip.toml -j $(SIGNOFF_JOBS) -D flow=$(FLOW_BUILD) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/ciip || status=1; \
 	exit $$status
 
 # The test command: model and vectors, sign-off's function checks, the flow at full size

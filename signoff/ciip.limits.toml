@@ -104,3 +104,9 @@ max = 72
 [[goal]]
 figure = "bench_latency_cycles"
 max = 56
+
+# Outline fixed at RTL freeze: 240.3 x 192.24 um die, 1.25:1, from 62% starting
+# utilization of the core less the 24 x 24 um northeast keep-out
+[[goal]]
+figure = "die_area_um2"
+max = 46196
