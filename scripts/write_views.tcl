@@ -38,7 +38,86 @@ if {$step eq "abstract"} {
   }
   puts "write_views: $removed keep-out obstructions left out of the abstract"
 
-  write_abstract_lef $output/ciip_top.lef
+  # Collect the M7 landing pads of the supply vias, one box for each via stack
+  set tech [ord::get_db_tech]
+  set pads {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set shapes [$sbox getViaBoxes]
+        } else {
+          set shapes [list $sbox]
+        }
+        foreach shape $shapes {
+          set layer [$shape getTechLayer]
+          if {$layer eq "NULL" || [$layer getName] ne "M7"} continue
+          lappend pads [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+  }
+  set stacks [dict create]
+  foreach pad $pads {
+    lassign $pad x0 y0 x1 y1
+    set key "[expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]"
+    if {[dict exists $stacks $key]} {
+      lassign [dict get $stacks $key] a0 b0 a1 b1
+      set pad [list [expr {min($a0, $x0)}] [expr {min($b0, $y0)}] [expr {max($a1, $x1)}] [expr {max($b1, $y1)}]]
+    }
+    dict set stacks $key $pad
+  }
+  if {![dict size $stacks]} {
+    fail "no M7 via pads on the supply nets"
+  }
+  puts "write_views: [llength $pads] M7 via shapes in [dict size $stacks] via stacks"
+
+  # Write the abstract, then give its obstructions only on routing and cut layers and its M7
+  # as the pads themselves. The writer bloats and merges shapes, which joins pads 1.08 um apart
+  # into bars across the block that would shut the chip's M7 routes out; implant and well
+  # shapes mean nothing to a router and were most of the file.
+  write_abstract_lef $output/ciip_top_merged.lef
+  set keep {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] in {ROUTING CUT} && [$layer getName] ne "M7"} {
+      lappend keep [$layer getName]
+    }
+  }
+  set units [$tech getDbUnitsPerMicron]
+  set source [open $output/ciip_top_merged.lef]
+  set target [open $output/ciip_top.lef w]
+  set in_obstructions 0
+  set keep_layer 1
+  set dropped 0
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstructions 1
+      puts $target $line
+      continue
+    }
+    if {$in_obstructions && [regexp {^\s*END\s*$} $line]} {
+      puts $target "    LAYER M7 ;"
+      foreach pad [lsort -dictionary [dict values $stacks]] {
+        puts $target [format "     RECT  %s %s %s %s ;" {*}[lmap value $pad {expr {double($value) / $units}}]]
+      }
+      set in_obstructions 0
+      puts $target $line
+      continue
+    }
+    if {$in_obstructions && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> name]} {
+      set keep_layer [expr {$name in $keep}]
+    }
+    if {$in_obstructions && !$keep_layer} {
+      incr dropped
+      continue
+    }
+    puts $target $line
+  }
+  close $source
+  close $target
+  file delete $output/ciip_top_merged.lef
+  puts "write_views: $dropped obstruction lines on implant, well and merged M7 layers left out"
   puts "write_views: wrote $output/ciip_top.lef"
 
   # Write the signal pins by edge, in order from the south or west end
