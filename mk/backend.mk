@@ -10,23 +10,16 @@ ECO_FILES = $(BACKEND_STAGE_FILES) flow/eco.tcl flow/eco_vt_swap.tcl tools/eco_r
 
 .PHONY: cts grt route eco final flow-ci
 
-# Stop with a message when an earlier stage has not run: $(call need,FILE,TARGET)
-need = @test -f $(1) || { echo "$@: $(1) is missing, run make $(2) first"; exit 1; }
-
-$(FLOW_HASHES)/cts: FORCE
-	$(call need,$(FLOW_RESULTS)/3_place.def,place)
+$(FLOW_HASHES)/cts: $(FLOW_RESULTS)/3_place.def FORCE
 	$(call content-hash,$(FLOW_RESULTS)/3_place.def $(CTS_FILES))
 
-$(FLOW_HASHES)/grt: FORCE
-	$(call need,$(FLOW_RESULTS)/4_cts.def,cts)
+$(FLOW_HASHES)/grt: $(FLOW_RESULTS)/4_cts.def FORCE
 	$(call content-hash,$(FLOW_RESULTS)/4_cts.def $(BACKEND_STAGE_FILES) flow/global_route.tcl)
 
-$(FLOW_HASHES)/route: FORCE
-	$(call need,$(FLOW_RESULTS)/5_1_grt.odb,grt)
+$(FLOW_HASHES)/route: $(FLOW_RESULTS)/5_1_grt.odb FORCE
 	$(call content-hash,$(FLOW_RESULTS)/5_1_grt.odb $(ROUTE_FILES))
 
-$(FLOW_HASHES)/eco: FORCE
-	$(call need,$(FLOW_RESULTS)/5_2_route.odb,route)
+$(FLOW_HASHES)/eco: $(FLOW_RESULTS)/5_2_route.odb FORCE
 	$(call content-hash,$(FLOW_RESULTS)/5_2_route.odb $(ECO_FILES))
 
 # Clock tree, with the SRAM clocks on the register tree, then repair at both corners
