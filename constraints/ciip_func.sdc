@@ -81,8 +81,8 @@ set_output_delay {*}$fabric -max 1250 [get_ports {scan_out[47]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[47]}]
 
 # Asynchronous core reset
-# rst_n enters through a two-flop synchronizer and also gates the stream handshakes
-# straight from its pin, so its paths are bounded to one core period instead of timed.
+# rst_n reaches only the first flop of the core reset synchronizer, so its one path is
+# bounded to a core period instead of timed and has no hold relation.
 set_max_delay 666 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -317,7 +317,9 @@ Resets
 ``rst_n`` alone
 ~~~~~~~~~~~~~~~
 
-``rst_n`` must stay low for at least three ``clk`` cycles. Within three
+``rst_n`` must stay low for at least three ``clk`` cycles, with ``clk``
+running, because it acts only at rising edges of ``clk``. While ``clk`` is
+stopped, ``rst_n`` changes no output. Within three
 rising edges of ``clk`` after it falls, ``cmd_ready``, ``inter_ready``,
 ``nbr_ready`` and ``pred_valid`` are 0, each falling at a clock edge. Beats
 taken before that are dropped with the work in flight: every partly received

@@ -507,8 +507,10 @@ asynchronous to ``clk``, and carries the AHB-Lite register block. The
 interface document gives what each reset does at the ports.
 
 ``rst_n`` is asynchronous and enters the core through a two-flop
-synchronizer, so the core's reset is synchronous. It must be held low for at
-least three ``clk`` cycles. ``hresetn`` is released in step with ``hclk``, as
+synchronizer, so the core's reset is synchronous. It reaches no other logic.
+A core reset therefore needs ``clk`` running: ``rst_n`` must be held low
+across at least three rising edges of ``clk``, and a pulse that begins and
+ends while ``clk`` is stopped is not seen. ``hresetn`` is released in step with ``hclk``, as
 AHB-Lite requires, so it is the register block's synchronous reset with no
 synchronizer.
 
