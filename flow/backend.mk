@@ -17,10 +17,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(subst PLACEHOLDER,SL,$(BC_NLDM_LI
 endif
 
 # SLVT cells join in the repair on extracted wires alone. A cell changes flavor there with
-# no new wires, and only the paths that still miss take the leakier cells.
+# no new wires. The clock tree's buffers and inverters take SLVT first, which shortens the
+# insertion delay and the latency of the port budgets; then only the paths that still miss
+# setup by the swap margin (ps) take the leakier cells, for at most the given rounds.
 export CIIP_ECO_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-export CIIP_ECO_SWAP_ROUNDS = 6
-export CIIP_ECO_SWAP_MARGIN = 3
+export CIIP_ECO_SWAP_ROUNDS = 10
+export CIIP_ECO_SWAP_MARGIN = 15
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 # The GDS merge places each cell by its LEF size, so it reads the SLVT cells' LEF too.

@@ -25,7 +25,8 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Repair by the router's own step
+# Put the clock tree in SLVT, then repair by the router's own step
+source $::env(CIIP_ROOT)/flow/eco_clock_swap.tcl
 source $::env(CIIP_ECO_REPAIR_TCL)
 puts "eco: after repair"
 report_worst_slack -max

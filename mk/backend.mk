@@ -6,7 +6,7 @@ include tools/equivalence.mk
 BACKEND_STAGE_FILES = flow/config.mk flow/backend.mk constraints/ciip_flow.sdc constraints/ciip_func.sdc
 CTS_FILES = $(BACKEND_STAGE_FILES) flow/clock_tree.tcl flow/post_cts.tcl tools/backend.mk tools/clock_tree_balance.tcl tools/repair_settings.tcl
 ROUTE_FILES = $(BACKEND_STAGE_FILES)
-ECO_FILES = $(BACKEND_STAGE_FILES) flow/eco.tcl flow/eco_vt_swap.tcl tools/eco_repair.tcl
+ECO_FILES = $(BACKEND_STAGE_FILES) flow/eco.tcl flow/eco_clock_swap.tcl flow/eco_vt_swap.tcl tools/eco_repair.tcl
 
 .PHONY: cts grt route eco final flow-ci
 
