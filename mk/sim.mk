@@ -9,3 +9,29 @@ SIM_RUNS := workload random_a random_b intra weights core_reset fabric_reset \
 SIM_PERIOD_NS := 0.666
 SIM_DIR := $(BUILD)/sim
 TEST ?= workload
+
+# Copy of the RTL with the stream handshakes ANDed with rst_n at the top
+RESET_FAULT_DIR := $(BUILD)/reset_fault
+RESET_FAULT_TOP := $(RESET_FAULT_DIR)/rtl/ciip_top.sv
+
+.PHONY: sim-reset-fault
+
+# Expect core_reset to fail on the copy, and its clock-stopped check to fire
+sim-reset-fault:
+	@rm -rf $(RESET_FAULT_DIR)
+	@mkdir -p $(RESET_FAULT_DIR)/rtl
+	@cp rtl/*.sv $(RESET_FAULT_DIR)/rtl/
+	@sed -i -e 's/(\(cmd_ready\|inter_ready\|nbr_ready\|pred_valid\))/(\1_core)/' \
+	  -e '/^  logic         core_reset;/a\  logic         cmd_ready_core;\n  logic         inter_ready_core;\n  logic         nbr_ready_core;\n  logic         pred_valid_core;' \
+	  -e 's/^endmodule/  assign cmd_ready = cmd_ready_core \& rst_n;\n  assign inter_ready = inter_ready_core \& rst_n;\n  assign nbr_ready = nbr_ready_core \& rst_n;\n  assign pred_valid = pred_valid_core \& rst_n;\n\nendmodule/' \
+	  $(RESET_FAULT_TOP)
+	@test $$(grep -c -e '_core)' -e '_core & rst_n;' $(RESET_FAULT_TOP)) -eq 8 || \
+	  (echo "FAIL sim-reset-fault: the handshakes of $(RESET_FAULT_TOP) were not all rewired"; exit 1)
+	@echo "running core_reset in the four-state simulator on $(RESET_FAULT_TOP)"
+	@if $(MAKE) --no-print-directory sim-four-state-one TEST=core_reset BUILD=$(RESET_FAULT_DIR) \
+	    SIM_RTL="$(RESET_FAULT_DIR)/rtl/*.sv $(sort $(wildcard tb/models/*.v))" \
+	    > $(RESET_FAULT_DIR)/core_reset.log 2>&1; then \
+	  echo "FAIL sim-reset-fault: core_reset passed on the faulty copy"; exit 1; fi
+	@grep -m 1 'moved within .* with clk stopped' $(RESET_FAULT_DIR)/core_reset.log || \
+	  (echo "FAIL sim-reset-fault: no clock-stopped failure in $(RESET_FAULT_DIR)/core_reset.log"; exit 1)
+	@echo "PASS sim-reset-fault: core_reset fails on the faulty copy"

@@ -25,18 +25,20 @@ module ciip_tb;
 
   // Clocks and resets
   logic clk = 1'b0;
+  logic clk_run = 1'b1;
   logic hclk = 1'b0;
   logic rst_n = 1'b0;
   real clk_period = 0.666;
   real hclk_period = 2.5;
   real hclk_phase = 0.137;
 
+  // Hold clk low while clk_run is 0
   initial begin
     if ($value$plusargs("period_ns=%f", clk_period))
       $display("clk period %0.3f ns", clk_period);
     forever begin
       #(clk_period / 2.0);
-      clk = ~clk;
+      clk = clk_run ? ~clk : 1'b0;
     end
   end
 
@@ -485,6 +487,10 @@ module ciip_tb;
     nbr_restart <= #DRIVE 1'b0;
     inter_restart <= #DRIVE 1'b0;
     pred_restart <= #DRIVE 1'b0;
+
+    // Return once the sources and the sink hold their new index, so that a
+    // following wait on pred_index does not see the old one
+    #(DRIVE);
   endtask
 
   logic [31:0] core_config = CONFIG_DEFAULT;
@@ -534,6 +540,13 @@ module ciip_tb;
     rst_n = 1'b0;
     hold = 1'b1;
     $display("[%0d] rst_n low for %0d cycles: %s", cycle, low_cycles, why);
+    restart_streams(low_cycles, restart_cu, stray, cmd_last, nbr_last, inter_last);
+  endtask
+
+  // Restart every stream at a unit boundary while rst_n is low, then
+  // release it after low_cycles edges of clk
+  task automatic restart_streams(input int low_cycles, input int restart_cu, input logic stray,
+                                 input int cmd_last, input int nbr_last, input int inter_last);
     @(posedge clk);
     cmd_restart <= #DRIVE 1'b1;
     nbr_restart <= #DRIVE 1'b1;
@@ -559,6 +572,68 @@ module ciip_tb;
       $display("[%0d] rst_n high, streams restart at CU %0d behind a stray second command beat", cycle, restart_cu);
     else
       $display("[%0d] rst_n high, streams restart at CU %0d", cycle, restart_cu);
+  endtask
+
+  function automatic logic [163:0] stream_outputs();
+    return {cmd_ready, inter_ready, nbr_ready, pred_valid, pred_data};
+  endfunction
+
+  // rst_n alone, falling while clk is stopped. The core's reset is
+  // synchronous, so no stream output may move until clk runs again, and the
+  // port checker then wants the readies and pred_valid cleared within three
+  // edges of the restart.
+  task automatic core_reset_stopped_clock(input realtime stopped_ns, input int low_cycles, input int restart_cu,
+                                          input int cmd_last, input int nbr_last, input int inter_last,
+                                          input string why);
+    logic [163:0] at_stop;
+    logic [3:0]   fallen;
+    realtime      waited;
+
+    // Stop clk low after a falling edge, then drop rst_n
+    @(negedge clk);
+    clk_run = 1'b0;
+    at_stop = stream_outputs();
+    $display("[%0d] clk stopped with cmd_ready %b inter_ready %b nbr_ready %b pred_valid %b", cycle,
+             cmd_ready, inter_ready, nbr_ready, pred_valid);
+    if ({cmd_ready, inter_ready, nbr_ready, pred_valid} !== 4'b1111)
+      fail("clk stopped with a ready or pred_valid at 0, so its clear would not show");
+    #(clk_period);
+    rst_n = 1'b0;
+    hold = 1'b1;
+    $display("[%0d] rst_n low with clk stopped for %0.1f ns: %s", cycle, stopped_ns, why);
+
+    // Watch the outputs while clk is stopped
+    waited = 0.0;
+    while (waited < stopped_ns) begin
+      #(0.1);
+      waited += 0.1;
+      if (stream_outputs() !== at_stop) begin
+        fail($sformatf("stream outputs moved within %0.1f ns of rst_n falling with clk stopped: cmd_ready %b inter_ready %b nbr_ready %b pred_valid %b",
+                       waited, cmd_ready, inter_ready, nbr_ready, pred_valid));
+        break;
+      end
+    end
+    $display("[%0d] clk runs again %0.1f ns after rst_n fell", cycle, waited);
+
+    // Run clk again with rst_n low and report the edge at which each output fell
+    fallen = ~{cmd_ready, inter_ready, nbr_ready, pred_valid};
+    clk_run = 1'b1;
+    fork
+      restart_streams(low_cycles, restart_cu, 1'b0, cmd_last, nbr_last, inter_last);
+      for (int edge_count = 1; edge_count <= 3; edge_count++) begin
+        @(posedge clk);
+        #(DRIVE);
+        if (!fallen[3] && cmd_ready === 1'b0)
+          $display("  cmd_ready fell at edge %0d of clk", edge_count);
+        if (!fallen[2] && inter_ready === 1'b0)
+          $display("  inter_ready fell at edge %0d of clk", edge_count);
+        if (!fallen[1] && nbr_ready === 1'b0)
+          $display("  nbr_ready fell at edge %0d of clk", edge_count);
+        if (!fallen[0] && pred_valid === 1'b0)
+          $display("  pred_valid fell at edge %0d of clk", edge_count);
+        fallen = fallen | ~{cmd_ready, inter_ready, nbr_ready, pred_valid};
+      end
+    join
   endtask
 
   // CU_DONE read whose value may move while it waits for the core
@@ -764,6 +839,23 @@ module ciip_tb;
     wait_pred(pred_offset[cu_count]);
     wait_cycles(20);
     check_cu_done("CU_DONE after the short case");
+
+    // CU 1 again with a beat waiting and CU 2 queued with part of its inter
+    // data, then rst_n falls with clk stopped
+    start_at(1);
+    release_cus(3);
+    inter_limit <= #DRIVE inter_offset[2] + inter_template_beats(2) + 1;
+    wait_pred(pred_offset[1] + 2);
+    pred_force_low <= #DRIVE 1'b1;
+    wait_cycles(40);
+    core_reset_stopped_clock(20.0, 8, 2, 6, nbr_offset[3], inter_offset[3],
+                             "beat of CU 1 waiting, CU 2 queued with part of its inter data");
+    wait_cycles(30);
+    pred_force_low <= #DRIVE 1'b0;
+    wait_config("core reset with clk stopped");
+    wait_pred(pred_offset[3]);
+    wait_cycles(20);
+    check_cu_done("CU_DONE after the reset with clk stopped");
 
     // Continue on CUs of random_b that need a written configuration
     release_cus(0);
