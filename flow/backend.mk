@@ -1,7 +1,8 @@
 # Tuskegee-CIIP back-end settings
 
-# Scan chains, stitched by place after global placement
-export POST_GLOBAL_PLACE_TCL = $(CIIP_ROOT)/flow/scan_stitch.tcl
+# Scan chains, stitched by place after global placement, and the output port buffers
+# put next to their pins
+export POST_GLOBAL_PLACE_TCL = $(CIIP_ROOT)/flow/post_global_place.tcl
 export CIIP_SCAN_FLOP_LIMIT = 450
 export CIIP_SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 

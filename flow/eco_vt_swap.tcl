@@ -20,14 +20,24 @@ for {set round 1} {$round <= $::env(CIIP_ECO_SWAP_ROUNDS)} {incr round} {
       if {[get_property $pin direction] ne "output"} {
         continue
       }
-      set inst [[sta::sta_to_db_pin $pin] getInst]
+      # An output port at the path's end has no cell
+      set db_pin [sta::sta_to_db_pin $pin]
+      if {$db_pin eq "NULL"} {
+        continue
+      }
+      set inst [$db_pin getInst]
       set name [[$inst getMaster] getName]
       if {![regsub {_ASAP7_75t_(L|R)$} $name {_ASAP7_75t_SL} twin]} {
         continue
       }
       set master [$db findMaster $twin]
       if {$master ne "NULL" && ![string match SDFH* $name] && ![string match ICG* $name]} {
+        # The output port buffers are do-not-touch so that no repair moves them; the twin
+        # keeps their place and footprint
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         $inst swapMaster $master
+        $inst setDoNotTouch $kept
         incr count
       }
     }

@@ -74,18 +74,29 @@ set ::free(M4) [free_tracks M4]
 set ::free(M5) [free_tracks M5]
 set ::free(M6) [free_tracks M6]
 
-# Spread a group of ports between two points of an edge, cycling through the layers,
-# each on the free track nearest its share and two tracks clear of the last port on it
+# Spread a group of ports over spans of an edge, given as {start end} pairs, cycling
+# through the layers, each on the free track nearest its share and two tracks clear of
+# the last port on it. The spans are filled as one length, in order.
 array set ::last {M4 -1 M5 -1 M6 -1}
-proc spread {names layers start end} {
+proc spread_over {names layers spans} {
+  set total 0
+  foreach span $spans {
+    set total [expr {$total + [lindex $span 1] - [lindex $span 0]}]
+  }
   set count [llength $names]
-  set step [expr {double($end - $start) / $count}]
+  set step [expr {double($total) / $count}]
   set placed {}
   set index 0
   foreach name $names {
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
-    set target [expr {$start + ($index + 0.5) * $step}]
+    set offset [expr {($index + 0.5) * $step}]
     incr index
+    foreach span $spans {
+      lassign $span start end
+      if {$offset <= $end - $start} break
+      set offset [expr {$offset - ($end - $start)}]
+    }
+    set target [expr {$start + $offset}]
     set pitch [[[ord::get_db_tech] findLayer $layer] getPitch]
     set chosen ""
     foreach track $::free($layer) {
@@ -100,6 +111,37 @@ proc spread {names layers start end} {
     lappend placed $name $layer $chosen
   }
   return $placed
+}
+
+# Spread a group of ports between two points of an edge
+proc spread {names layers start end} {
+  spread_over $names $layers [list [list $start $end]]
+}
+
+# Spans between two points of the south edge that no macro stands in front of, kept the
+# given clearance away from the macros
+proc south_free_spans {start end clearance} {
+  set spans {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMin] > [[[ord::get_db_block] getCoreArea] yMin] + [ord::microns_to_dbu 5]} continue
+    lappend spans [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+  }
+  set free {}
+  set x $start
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span low high
+    if {$low > $x} {
+      lappend free [list $x [expr {min($low, $end)}]]
+    }
+    set x [expr {max($x, $high)}]
+    if {$x >= $end} break
+  }
+  if {$x < $end} {
+    lappend free [list $x $end]
+  }
+  return [lmap span $free { if {[lindex $span 1] > [lindex $span 0]} { set span } else continue }]
 }
 
 # Place one port on an edge
@@ -154,7 +196,8 @@ foreach {name layer position} $north {
 }
 puts "pins: north [expr {[llength $north] / 3}] ports, west of the keep-out"
 
-# South: clock and reset at the centre, the scan chains spread to either side
+# South: clock and reset at the centre, the scan chains spread to either side, only where
+# no macro stands at the edge, so that each scan output's buffer can sit at its pin
 set centre [expr {[$die xMax] / 2}]
 set clearance [ord::microns_to_dbu 8.0]
 set chains {}
@@ -164,9 +207,11 @@ foreach scan_in [bus scan_in] scan_out [bus scan_out] {
 set half [expr {[llength $chains] / 2}]
 array set ::last {M5 -1}
 set south [concat \
-  [spread [lrange $chains 0 [expr {$half - 1}]] {M5} [expr {[$core xMin] + $edge_clearance}] [expr {$centre - $clearance}]] \
+  [spread_over [lrange $chains 0 [expr {$half - 1}]] {M5} \
+    [south_free_spans [expr {[$core xMin] + $edge_clearance}] [expr {$centre - $clearance}] $edge_clearance]] \
   [spread {scan_en clk rst_n} {M5} [expr {$centre - $clearance / 2}] [expr {$centre + $clearance / 2}]] \
-  [spread [lrange $chains $half end] {M5} [expr {$centre + $clearance}] [expr {[$core xMax] - $edge_clearance}]]]
+  [spread_over [lrange $chains $half end] {M5} \
+    [south_free_spans [expr {$centre + $clearance}] [expr {[$core xMax] - $edge_clearance}] $edge_clearance]]]
 foreach {name layer position} $south {
   place_on_edge $name $layer south $position
 }

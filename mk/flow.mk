@@ -9,7 +9,7 @@ RTL_FILES = $(sort $(wildcard rtl/*.sv))
 FLOW_CONSTRAINTS = constraints/ciip_flow.sdc constraints/ciip_func.sdc
 FLOORPLAN_HOOKS = flow/floorplan_start.tcl flow/outline.tcl flow/footprint.tcl flow/scan_swap.tcl \
   flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pins.tcl flow/layer_rc.tcl
-PLACE_HOOKS = flow/place_repair.tcl flow/scan_stitch.tcl
+PLACE_HOOKS = flow/place_repair.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/post_global_place.tcl
 FLOW_SETTINGS = flow/config.mk $(FLOORPLAN_HOOKS) $(FLOW_CONSTRAINTS)
 PLACE_SETTINGS = $(FLOW_SETTINGS) $(PLACE_HOOKS)
 
