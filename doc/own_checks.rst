@@ -155,3 +155,113 @@ access that answers ERROR or returns the wrong value fails the run.
 Note that ``scan_out`` is driven by the last flop of each chain once the
 chains are stitched. A chain that ends on a flop without a reset therefore
 shows an unknown ``scan_out`` in functional operation, and this check fails.
+
+Hand-off views
+--------------
+
+``scripts/check_views.tcl`` holds the hand-off views to the rules of the
+Tuskegee-CIIP integration notes and compares each Liberty model with the
+routed block at the same corner. ``make check-views`` builds the views first.
+``make check-views-only`` checks views that are already built, and
+``CHECK_VIEWS`` names their folder:
+
+.. code-block:: sh
+
+   make check-views-only CHECK_VIEWS=/path/to/views
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Use
+   * - ``CHECK_VIEWS``
+     - ``build/views``
+     - the views to check
+   * - ``CHECK_DIR``
+     - ``$(CHECK_VIEWS)/check``
+     - the timing sessions' logs, the measured arcs and the list of misses
+
+At each of SS, TT and FF the check times the routed block flat, from its
+netlist, parasitics and that corner's cell libraries, and it times the model
+as the only instance of a top with the same ports. Both read the functional
+constraints without their ``set_driving_cell`` line. Port delays are zero,
+clock uncertainty is off, the paths between ``clk`` and ``hclk`` are cut, and
+the ``set_max_delay`` bound on ``rst_n`` is replaced by a setup check, as the
+model holds it. The arcs compared are the setup and hold of every input, the
+setup of ``rst_n``, and the earliest and latest clock-to-output of every
+output, each for a rising and a falling port.
+
+Each arc is compared at nine points of a grid that the check reads from the
+model's own tables. Every quantity takes three values: the smallest and the
+largest index of its tables and the middle of that range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Index in the model
+     - Range on r13 at SS
+   * - Clock slew at ``clk`` and ``hclk``
+     - related pin transition of that clock's arcs
+     - 0 to 319 ps (``clk``), 0 to 318 ps (``hclk``)
+   * - Slew at each input
+     - constrained pin transition of its setup and hold tables
+     - 0 to 320 ps
+   * - Load on each output
+     - output capacitance of its delay tables, less the pin's own capacitance
+     - 0 to 32 fF, where the model's tables end
+
+The clock slew is swept like the data, because every table of the model runs
+over it and the chip's clock tree sets it. Both clocks take the same point of
+their own ranges, and each clock point is combined with the three points of
+the inputs' slews and the outputs' loads, which move together. An input's
+setup and hold do not depend on the output loads, and a clock-to-output arc
+does not depend on the input slews. The check reports an output that an input
+reaches by logic alone, where this would not hold. The model's load index
+includes the pin's own capacitance, which the timer adds to the port's
+``set_load``, so the loads are set without it.
+
+Each corner takes one session of the block and one of the model, and the sessions of
+the three corners run side by side, each at 4 threads. At the first
+grid point every arc comes from a path search from or to its port. At the
+other points an input's setup and hold come from the slack at its port, which
+takes seconds instead of minutes. That slack equals the worst path's value only
+while every path of the port ends at a check of one clock, so the first point
+compares the two for every input and keeps the path search for any input that
+differs by more than 0.01 ps. The block's arcs are kept in ``CHECK_DIR`` and
+measured again only when the netlist, parasitics, constraints, script or grid
+change. On r13 the whole check took 6 minutes here, most of it the block's first
+path search at each corner.
+
+Every arc must lie within 5 ps of the block's at every grid point. An arc that
+is off by more, or that only one side has, fails the check. Each miss is
+printed with its corner, port, arc, clock slew, input slew or load, and both
+values, for example::
+
+   check_views: SS: over 5.0 ps: cmd_valid setup rise clk, clock slew 0.000 ps, slew 312.680 ps: model 14.38 ps, block 8.31 ps
+
+The first 40 misses of a corner are printed and all of them are written to
+``misses_SS.txt`` (and ``_TT``, ``_FF``) in ``CHECK_DIR``. The check prints
+the worst error of each corner as ``FIGURE liberty_arc_error_ps_SS`` (and
+``_TT``, ``_FF``), the worst error at each grid point, and a last line that
+starts with ``PASS`` or ``FAIL``.
+
+The check does not compare the output transition tables, the clock pins'
+clock tree paths, pulse widths and minimum period, or scan shift.
+
+``make check-views-fault`` shows that the check fails on a wrong model. It
+links the views of ``CHECK_VIEWS`` into ``build/views_fault`` (``FAULT_VIEWS``),
+writes the SS model there with the setup arc of ``cmd_valid`` moved up by
+6 ps by ``tests/views/move_arc.tcl``, copies the block's arcs from
+``CHECK_DIR`` and runs the check. It passes only if the check fails and names
+that arc at SS. ``FAULT_CORNER``, ``FAULT_PORT`` and ``FAULT_ARC`` (``setup``,
+``hold``, ``early`` or ``late``) choose another arc. Note that the move is
+upward, so choose an arc whose model does not already read more than 1 ps
+below the block.
+
+On layout r13 ``make check-views`` passed with the worst arcs 4.04, 3.27 and
+3.02 ps off at SS, TT and FF, each a clock-to-output arc at the highest load,
+and ``make check-views-fault`` passed. On layout r12, with the port buffers up
+to 48 um from their pins and the tables unclipped, the same check failed on
+the clock-to-output arcs of 239 outputs, by up to 51.6 ps at SS.

@@ -57,45 +57,14 @@ proc port_bits {ports} {
 
 # Timing sessions, one corner and one view each
 
-# Measure every port arc of the loaded design and write one line per arc.
+# Setup and hold of inputs, and early and late arrivals at outputs, by their worst paths.
 # Port delays are zero against each clock and uncertainty is off, so an input's setup value
 # is its data delay less the capture clock's latency plus the check, and an output's value
-# is its arrival from the clock edge at the clock port.
-proc measure_arcs {file} {
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    foreach pin [$clock sources] {
-      lappend clock_ports [get_full_name $pin]
-    }
-  }
-  set inputs {}
-  foreach port [all_inputs] {
-    if {[get_full_name $port] ni $clock_ports} {
-      lappend inputs $port
-    }
-  }
-  set outputs [all_outputs]
-
-  # Put every port on every clock at zero delay
-  set_clock_uncertainty 0 [all_clocks]
-  set add {}
-  foreach clock [all_clocks] {
-    set_input_delay 0 -clock $clock {*}$add $inputs
-    set_output_delay 0 -clock $clock {*}$add $outputs
-    set add -add_delay
-  }
-
-  # Time the reset's setup against the clock, as the model holds it, in place of its set_max_delay bound
-  foreach port $inputs {
-    unset_path_exceptions -setup -from $port
-  }
-
-  set channel [open $file w]
-  set count 0
+# is its arrival from the clock edge at the clock port. Each record is
+# {port clock kind transition value endpoint}.
+proc path_arcs {inputs outputs clock_ports} {
+  set records {}
   set bounded 0
-  set through 0
-
-  # Setup and hold of each input, by the constrained pin's transition
   foreach port $inputs {
     set name [get_full_name $port]
     foreach rf {rise fall} {
@@ -116,13 +85,10 @@ proc measure_arcs {file} {
           set kind hold
           set value [expr {$required - $arrival}]
         }
-        puts $channel [format "%s\t%s\t%s\t%s\t%.3f\t%s" $name $clock $kind $rf $value [get_full_name [$end pin]]]
-        incr count
+        lappend records [list $name $clock $kind $rf $value [get_full_name [$end pin]]]
       }
     }
   }
-
-  # Latest and earliest arrival at each output, by the output's transition
   foreach port $outputs {
     set name [get_full_name $port]
     foreach rf {rise fall} {
@@ -134,25 +100,44 @@ proc measure_arcs {file} {
         if {![$end is_output_delay]} continue
         set start [lindex [[$end path] pins] end]
         if {[$start is_top_level_port] && [get_full_name $start] ni $clock_ports} {
-          incr through
-          puts $channel [format "%s\t%s\t%s\t%s\t%.3f\t%s" $name [get_name [$end target_clk]] through $rf 0 [get_full_name $start]]
+          lappend records [list $name [get_name [$end target_clk]] through $rf 0 [get_full_name $start]]
           continue
         }
         set kind [expr {[$end min_max] eq "max" ? "late" : "early"}]
         set value [sta::time_sta_ui [$end data_arrival_time]]
-        puts $channel [format "%s\t%s\t%s\t%s\t%.3f\t%s" $name [get_name [$end target_clk]] $kind $rf $value [get_full_name $start]]
-        incr count
+        lappend records [list $name [get_name [$end target_clk]] $kind $rf $value [get_full_name $start]]
       }
     }
   }
-  close $channel
-  puts "check_views: $count arcs measured, $bounded path ends under set_max_delay left out, $through ports joined by logic alone"
+  if {$bounded} {
+    puts "check_views: $bounded path ends under set_max_delay left out"
+  }
+  return $records
+}
+
+# Setup or hold of an input from the slack at its port, which is far faster than a path search
+# per port. It is the worst path's value only while all the port's paths end at checks of one
+# clock, so the first grid point holds it to the path search.
+proc slack_arc {port clock kind rf} {
+  if {$kind eq "setup"} {
+    set slack [get_property $port slack_max_$rf]
+  } else {
+    set slack [get_property $port slack_min_$rf]
+  }
+  if {![string is double -strict $slack]} {
+    return ""
+  }
+  if {$kind eq "setup"} {
+    return [expr {[get_property [get_clocks $clock] period] - $slack}]
+  }
+  return [expr {-$slack}]
 }
 
 if {[info exists ::env(CHECK_SESSION)]} {
-  require_env {CHECK_SESSION CHECK_CORNER CHECK_ARCS VIEWS_SDC VIEWS_NETLIST}
+  require_env {CHECK_SESSION CHECK_CORNER CHECK_ARCS CHECK_GRID VIEWS_SDC VIEWS_NETLIST}
   set session $::env(CHECK_SESSION)
   set corner $::env(CHECK_CORNER)
+  set started [clock seconds]
   suppress_msg 1212
 
   if {$session eq "block"} {
@@ -201,15 +186,152 @@ if {[info exists ::env(CHECK_SESSION)]} {
   } else {
     fail "unknown session $session"
   }
+  puts "check_views: $session $corner: read in [expr {[clock seconds] - $started}] s"
 
-  puts "check_views: $session $corner: measuring the port arcs"
-  measure_arcs $::env(CHECK_ARCS)
+  # Sort the ports
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach pin [$clock sources] {
+      lappend clock_ports [get_full_name $pin]
+    }
+  }
+  set inputs {}
+  set input_ports {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name ni $clock_ports} {
+      lappend inputs $port
+      dict set input_ports $name $port
+    }
+  }
+  set outputs [all_outputs]
+  set output_ports {}
+  foreach port $outputs {
+    dict set output_ports [get_full_name $port] $port
+  }
+
+  # Put every port on every clock at zero delay
+  set_clock_uncertainty 0 [all_clocks]
+  set add {}
+  foreach clock [all_clocks] {
+    set_input_delay 0 -clock $clock {*}$add $inputs
+    set_output_delay 0 -clock $clock {*}$add $outputs
+    set add -add_delay
+  }
+
+  # Time the reset's setup against the clock, as the model holds it, in place of its set_max_delay bound
+  foreach port $inputs {
+    unset_path_exceptions -setup -from $port
+  }
+
+  # Cut the paths between the clocks. Their set_max_delay bounds have no arc in the model, and
+  # they would otherwise set the slack at the ports that the later grid points read.
+  foreach launch [all_clocks] {
+    foreach capture [all_clocks] {
+      if {[get_name $launch] ne [get_name $capture]} {
+        set_false_path -from $launch -to $capture
+      }
+    }
+  }
+
+  # Read the grid: three slews of each clock port and input, three loads of each output
+  set clock_slews {}
+  set input_slews {}
+  set output_loads {}
+  set channel [open $::env(CHECK_GRID)]
+  while {[gets $channel line] >= 0} {
+    lassign [split $line "\t"] role name low middle high
+    switch $role {
+      clock { set target clock_slews }
+      input { set target input_slews }
+      output { set target output_loads }
+      default { fail "cannot read the grid line: $line" }
+    }
+    lappend $target $name [list $low $middle $high]
+  }
+  close $channel
+
+  # Measure at each point of the grid. The clock slew is the outer loop because it retimes the
+  # whole clock tree, where a data slew or load only retimes its own port's cone.
+  set channel [open $::env(CHECK_ARCS) w]
+  set point 0
+  foreach clock_point {0 1 2} {
+    foreach {name slews} $clock_slews {
+      if {$name in $clock_ports} {
+        set_input_transition [lindex $slews $clock_point] [get_ports $name]
+      }
+    }
+    foreach data_point {0 1 2} {
+      set start [clock milliseconds]
+      foreach {name slews} $input_slews {
+        if {[dict exists $input_ports $name]} {
+          set_input_transition [lindex $slews $data_point] [dict get $input_ports $name]
+        }
+      }
+      foreach {name loads} $output_loads {
+        if {[dict exists $output_ports $name]} {
+          set_load [lindex $loads $data_point] [dict get $output_ports $name]
+        }
+      }
+
+      # Search every port's paths at the first point, and check the port slacks against them
+      if {$point == 0} {
+        set records [path_arcs $inputs $outputs $clock_ports]
+        set input_arcs {}
+        set by_path {}
+        foreach record $records {
+          lassign $record name clock kind rf value
+          if {[dict exists $input_ports $name]} {
+            dict lappend input_arcs $name [list $clock $kind $rf $value]
+          } elseif {$kind eq "through"} {
+            puts "check_views: $session $corner: $name is driven from the input [lindex $record 5] by logic alone"
+          }
+        }
+        dict for {name arcs} $input_arcs {
+          set clocks [lsort -unique [lmap arc $arcs { lindex $arc 0 }]]
+          foreach arc $arcs {
+            lassign $arc clock kind rf value
+            set slack_value [slack_arc [dict get $input_ports $name] $clock $kind $rf]
+            if {[llength $clocks] > 1 || $slack_value eq "" || abs($slack_value - $value) > 0.01} {
+              lappend by_path [dict get $input_ports $name]
+              break
+            }
+          }
+        }
+        puts "check_views: $session $corner: [llength $records] arcs found, [expr {[dict size $input_arcs] - [llength $by_path]}] inputs read from their port slack, [llength $by_path] by path search"
+      } else {
+        set records [path_arcs $by_path $outputs $clock_ports]
+        dict for {name arcs} $input_arcs {
+          set port [dict get $input_ports $name]
+          if {$port in $by_path} continue
+          foreach arc $arcs {
+            lassign $arc clock kind rf
+            set value [slack_arc $port $clock $kind $rf]
+            if {$value ne ""} {
+              lappend records [list $name $clock $kind $rf $value -]
+            }
+          }
+        }
+      }
+      foreach record $records {
+        lassign $record name clock kind rf value endpoint
+        puts $channel [format "%s\t%s\t%s\t%s\t%d\t%d\t%.3f\t%s" $name $clock $kind $rf $clock_point $data_point $value $endpoint]
+      }
+      incr point
+      puts [format "check_views: %s %s: grid point %d of 9, %s clock slew, %s data slew and load: %d arcs in %.0f s" \
+        $session $corner $point [lindex {low middle high} $clock_point] [lindex {low middle high} $data_point] \
+        [llength $records] [expr {([clock milliseconds] - $start) / 1000.0}]]
+    }
+  }
+  close $channel
+  puts "check_views: $session $corner: done in [expr {[clock seconds] - $started}] s"
   exit 0
 }
 
 # Whole check: views present, abstract rules, then each corner's arcs against the block
 
 require_env {VIEWS_DIR FLOW_HOME}
+set check_started [clock seconds]
 set views $::env(VIEWS_DIR)
 set work [expr {[info exists ::env(CHECK_DIR)] ? $::env(CHECK_DIR) : "$views/check"}]
 set func_sdc [expr {[info exists ::env(VIEWS_FUNC_SDC)] ? $::env(VIEWS_FUNC_SDC) : "constraints/ciip_func.sdc"}]
@@ -459,8 +581,9 @@ if {"ciip_top.lef" ni $missing} {
   }
 }
 
-# Start a timing session of this script and pass on its progress lines
-proc run_session {session corner arcs log settings} {
+# Start a timing session of this script in the background, its output going to its log, and
+# return what finish_session needs. The corners' sessions run side by side.
+proc start_session {session corner arcs log settings} {
   set saved {}
   foreach {name value} [concat $settings [list CHECK_SESSION $session CHECK_CORNER $corner CHECK_ARCS $arcs]] {
     if {[info exists ::env($name)]} {
@@ -470,7 +593,8 @@ proc run_session {session corner arcs log settings} {
   }
   file delete $arcs
   set command [list [info nameofexecutable] -exit -no_init -threads 4 [info script]]
-  set status [catch {exec {*}$command > $log 2>@1} result]
+  # Opened for writing, since its output goes to the log; the session reads nothing from it
+  set pipe [open |[concat $command [list >& $log]] w]
   foreach {name value} $settings {
     unset ::env($name)
   }
@@ -480,31 +604,170 @@ proc run_session {session corner arcs log settings} {
   foreach {name value} $saved {
     set ::env($name) $value
   }
-  set channel [open $log]
-  foreach line [split [read $channel] "\n"] {
-    if {[string match "check_views:*" $line]} { puts $line }
+  return [list $pipe $arcs $log]
+}
+
+# Wait for a session, pass on its progress lines, and tell whether it wrote its arcs
+proc finish_session {handle} {
+  lassign $handle pipe arcs log
+  set status [catch {close $pipe}]
+  if {[file readable $log]} {
+    set channel [open $log]
+    while {[gets $channel line] >= 0} {
+      if {[string match "check_views:*" $line]} {
+        puts $line
+      }
+    }
+    close $channel
   }
-  close $channel
+  flush stdout
   if {$status || ![file readable $arcs]} {
     return 0
   }
   return 1
 }
 
-# Arcs of a session's file: {port clock kind transition} -> {value endpoint}
+# Arcs of a session's file: {port clock kind transition clock_point data_point} -> {value endpoint}
 proc read_arcs {file} {
   set arcs {}
   set channel [open $file]
   while {[gets $channel line] >= 0} {
-    lassign [split $line "\t"] port clock kind rf value endpoint
-    dict set arcs [list $port $clock $kind $rf] [list $value $endpoint]
+    lassign [split $line "\t"] port clock kind rf clock_point data_point value endpoint
+    dict set arcs [list $port $clock $kind $rf $clock_point $data_point] [list $value $endpoint]
   }
   close $channel
   return $arcs
 }
 
-# Time the block and the model at each corner and compare every arc
+# Index ranges of the model's arc tables: the slew of each clock, the slew of each input and
+# the load of each output. A range is kept inside every table of its pin, so that no point of
+# the grid lies outside a table.
+proc model_ranges {file} {
+  set channel [open $file]
+  set templates {}
+  set ranges {clock {} input {} output {}}
+  set capacitances {}
+  set stack {}
+  set number 0
+  while {[gets $channel line] >= 0} {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^/\*.*\*/$} $line] || [string index $line 0] eq "\""} continue
+
+    # Open a group
+    if {[regexp {^(\w+)\s*\(([^)]*)\)\s*\{$} $line -> kind argument]} {
+      set argument [string trim $argument " \""]
+      lappend stack $kind
+      switch -- $kind {
+        lu_table_template {
+          set template $argument
+          dict set templates $template {}
+        }
+        pin {
+          set pin $argument
+        }
+        timing {
+          set related ""
+          set type ""
+        }
+        rise_constraint - fall_constraint - cell_rise - cell_fall {
+          set table [expr {[dict exists $templates $argument] ? [dict get $templates $argument] : "none"}]
+        }
+      }
+      continue
+    }
+
+    # Close a group, and take a delay or check table's axes into the ranges
+    if {$line eq "\}"} {
+      set kind [lindex $stack end]
+      set stack [lrange $stack 0 end-1]
+      if {$kind ni {rise_constraint fall_constraint cell_rise cell_fall}} continue
+      if {[regexp {^(setup|hold|recovery|removal)_} $type]} {
+        set roles {related_pin_transition clock constrained_pin_transition input}
+      } elseif {$type in {rising_edge falling_edge}} {
+        set roles {input_net_transition clock total_output_net_capacitance output}
+      } else {
+        continue
+      }
+      if {$table eq "none"} {
+        fail "$file line $number: a $kind table of $pin has no template"
+      }
+      foreach axis {1 2} {
+        if {![dict exists $table variable_$axis] || ![dict exists $table index_$axis]} continue
+        set variable [dict get $table variable_$axis]
+        if {![dict exists $roles $variable]} continue
+        set role [dict get $roles $variable]
+        set name [expr {$role eq "clock" ? $related : $pin}]
+        set index [dict get $table index_$axis]
+        set low [tcl::mathfunc::min {*}$index]
+        set high [tcl::mathfunc::max {*}$index]
+        if {[dict exists $ranges $role $name]} {
+          lassign [dict get $ranges $role $name] known_low known_high
+          set low [expr {max($low, $known_low)}]
+          set high [expr {min($high, $known_high)}]
+        }
+        dict set ranges $role $name [list $low $high]
+      }
+      continue
+    }
+    if {[string first "\{" $line] >= 0 || [string first "\}" $line] >= 0} {
+      fail "$file line $number: cannot read \"$line\""
+    }
+
+    # Attributes that set the ranges
+    set kind [lindex $stack end]
+    if {[regexp {^(variable_[12])\s*:\s*(\w+)\s*;$} $line -> name value] && $kind eq "lu_table_template"} {
+      dict set templates $template $name $value
+    } elseif {[regexp {^(index_[12])\s*\(\s*"([^"]*)"\s*\)\s*;$} $line -> name values]} {
+      set values [split [string map {" " ""} $values] ,]
+      if {$kind eq "lu_table_template"} {
+        dict set templates $template $name $values
+      } elseif {$kind in {rise_constraint fall_constraint cell_rise cell_fall} && $table ne "none"} {
+        dict set table $name $values
+      }
+    } elseif {[regexp {^related_pin\s*:\s*"([^"]+)"\s*;$} $line -> value] && $kind eq "timing"} {
+      set related $value
+    } elseif {[regexp {^timing_type\s*:\s*(\w+)\s*;$} $line -> value] && $kind eq "timing"} {
+      set type $value
+    } elseif {[regexp {^capacitance\s*:\s*(\S+)\s*;$} $line -> value] && $kind eq "pin"} {
+      dict set capacitances $pin $value
+    }
+  }
+  close $channel
+  if {[llength $stack]} {
+    fail "$file ends inside a [lindex $stack end] group"
+  }
+  dict for {role entries} $ranges {
+    if {![dict size $entries]} {
+      fail "$file has no table over the slew or load of any $role"
+    }
+    dict for {name range} $entries {
+      if {[lindex $range 0] > [lindex $range 1]} {
+        fail "$file: the tables of $name share no range of the $role's index"
+      }
+    }
+  }
+  return [list $ranges $capacitances]
+}
+
+# An arc at its grid point, with the model's and the block's values
+proc describe {arc grid model block} {
+  lassign $arc port clock kind rf clock_point data_point
+  set clock_slew [expr {[dict exists $grid clock $clock] ? [lindex [dict get $grid clock $clock] $clock_point] : "?"}]
+  if {$kind in {setup hold}} {
+    set data "slew [expr {[dict exists $grid input $port] ? [lindex [dict get $grid input $port] $data_point] : "?"}] ps"
+  } else {
+    set data "load [expr {[dict exists $grid output $port] ? [lindex [dict get $grid output $port] $data_point] : "?"}] fF"
+  }
+  format "%s %s %s %s, clock slew %s ps, %s: model %.2f ps, block %.2f ps" $port $kind $rf $clock $clock_slew $data \
+    [lindex [dict get $model $arc] 0] [lindex [dict get $block $arc] 0]
+}
+
+# Time the block and the model at each corner, at every point of the model's grid, and compare every
+# arc. The sessions of all corners start first and run side by side; each runs one corner alone.
 set figures {}
+set point_names {low middle high}
+set sessions {}
 foreach corner $corners {
   if {"ciip_top_$corner.lib" in $missing || "ciip_top_$corner.spef" in $missing} {
     problem "$corner: not checked, its Liberty model or parasitics are missing"
@@ -513,11 +776,42 @@ foreach corner $corners {
   set block_arcs $work/arcs_block_$corner.tsv
   set model_arcs $work/arcs_model_$corner.tsv
 
-  # Measure the routed block, unless its inputs are unchanged since the last measurement
+  # Take three slews of each clock and input and three loads of each output from the model's
+  # tables: the ends of the index and its middle. The model's load index includes the pin's own
+  # capacitance, which the timer adds to a port's set_load, so the loads are set without it.
+  lassign [model_ranges $views/ciip_top_$corner.lib] ranges capacitances
+  set grid {}
+  set grid_lines {}
+  foreach role {clock input output} {
+    dict for {name range} [dict get $ranges $role] {
+      lassign $range low high
+      set points [list $low [expr {($low + $high) / 2.0}] $high]
+      if {$role eq "output"} {
+        set own [expr {[dict exists $capacitances $name] ? [dict get $capacitances $name] : 0.0}]
+        set points [lmap value $points { expr {max(0.0, $value - $own)} }]
+      }
+      set points [lmap value $points { format %.3f $value }]
+      dict set grid $role $name $points
+      lappend grid_lines [join [concat $role $name $points] "\t"]
+    }
+  }
+  set grid_text [join $grid_lines "\n"]
+  set grid_file $work/grid_$corner.tsv
+  set channel [open $grid_file w]
+  puts $channel $grid_text
+  close $channel
+  set clock_text [join [dict values [dict map {name points} [dict get $grid clock] { format "%s %s ps" $name [join $points ", "] }]] "; "]
+  set input_high [tcl::mathfunc::max {*}[lmap points [dict values [dict get $grid input]] { lindex $points 2 }]]
+  set output_high [tcl::mathfunc::max {*}[lmap points [dict values [dict get $grid output]] { lindex $points 2 }]]
+  puts "check_views: $corner: clock slews $clock_text"
+  puts "check_views: $corner: [dict size [dict get $grid input]] inputs from 0 to at most $input_high ps and [dict size [dict get $grid output]] outputs from 0 to at most $output_high fF, at both ends and the middle"
+
+  # Measure the routed block, unless its inputs and the grid are unchanged since the last measurement
   set inputs [list $views/ciip_top.v $views/ciip_top_$corner.spef $model_sdc [info script]]
   set key [lmap file $inputs { list [file tail $file] [file size $file] [file mtime $file] }]
   # The constraints copy is written anew on every run, so it counts by its text
   set key [lreplace $key 2 2 [list [file tail $model_sdc] [string length $text] [zlib crc32 $text]]]
+  lappend key [list grid [string length $grid_text] [zlib crc32 $grid_text]]
   set key_file $work/arcs_block_$corner.key
   set reuse 0
   if {[file readable $block_arcs] && [file size $block_arcs] > 0 && [file readable $key_file]} {
@@ -525,30 +819,44 @@ foreach corner $corners {
     set reuse [expr {[read -nonewline $channel] eq $key}]
     close $channel
   }
+  set block_session {}
   if {$reuse} {
-    puts "check_views: $corner: the block's netlist, parasitics and constraints are unchanged, its arcs are reused"
+    puts "check_views: $corner: the block's netlist, parasitics, constraints and grid are unchanged, its arcs are reused"
   } else {
     puts "check_views: $corner: timing the routed block flat"
     file delete $key_file
-    set settings [list VIEWS_NETLIST $views/ciip_top.v VIEWS_SPEF $views/ciip_top_$corner.spef VIEWS_SDC $model_sdc]
-    if {![run_session block $corner $block_arcs $work/block_$corner.log $settings]} {
+    set settings [list VIEWS_NETLIST $views/ciip_top.v VIEWS_SPEF $views/ciip_top_$corner.spef VIEWS_SDC $model_sdc CHECK_GRID $grid_file]
+    set block_session [start_session block $corner $block_arcs $work/block_$corner.log $settings]
+  }
+
+  # Measure the Liberty model in a top of its own
+  puts "check_views: $corner: timing the Liberty model"
+  set settings [list VIEWS_NETLIST $views/ciip_top.v VIEWS_LIBERTY $views/ciip_top_$corner.lib VIEWS_SDC $model_sdc CHECK_GRID $grid_file]
+  set model_session [start_session model $corner $model_arcs $work/model_$corner.log $settings]
+  dict set sessions $corner [dict create block_arcs $block_arcs model_arcs $model_arcs grid $grid \
+    key $key key_file $key_file block_session $block_session model_session $model_session]
+}
+flush stdout
+
+# Wait for each corner's sessions and compare its arcs
+foreach corner [dict keys $sessions] {
+  dict with sessions $corner {}
+  if {[llength $block_session]} {
+    if {![finish_session $block_session]} {
       problem "$corner: the block's timing session failed, see $work/block_$corner.log"
+      finish_session $model_session
       continue
     }
     set channel [open $key_file w]
     puts $channel $key
     close $channel
   }
-
-  # Measure the Liberty model in a top of its own
-  puts "check_views: $corner: timing the Liberty model"
-  set settings [list VIEWS_NETLIST $views/ciip_top.v VIEWS_LIBERTY $views/ciip_top_$corner.lib VIEWS_SDC $model_sdc]
-  if {![run_session model $corner $model_arcs $work/model_$corner.log $settings]} {
+  if {![finish_session $model_session]} {
     problem "$corner: the model's timing session failed, see $work/model_$corner.log"
     continue
   }
 
-  # Compare arc by arc
+  # Find the arcs that only one side has
   set block [read_arcs $block_arcs]
   set model [read_arcs $model_arcs]
   if {![dict size $block]} {
@@ -558,20 +866,22 @@ foreach corner $corners {
   set absent {}
   foreach arc [dict keys $block] {
     if {![dict exists $model $arc]} {
-      lappend absent $arc
+      lappend absent [lrange $arc 0 3]
     }
   }
   set extra {}
   foreach arc [dict keys $model] {
     if {![dict exists $block $arc]} {
-      lappend extra $arc
+      lappend extra [lrange $arc 0 3]
     }
   }
+  set absent [lsort -unique $absent]
+  set extra [lsort -unique $extra]
   foreach arc [lrange $absent 0 4] {
-    puts "check_views: $corner: the model lacks [join $arc { }] (block [lindex [dict get $block $arc] 0] ps)"
+    puts "check_views: $corner: the model lacks [join $arc { }]"
   }
   foreach arc [lrange $extra 0 4] {
-    puts "check_views: $corner: the model has [join $arc { }] ([lindex [dict get $model $arc] 0] ps), which the block does not"
+    puts "check_views: $corner: the model has [join $arc { }], which the block does not"
   }
   if {[llength $absent]} {
     problem "$corner: arcs of the block missing from the model: [llength $absent]"
@@ -579,16 +889,23 @@ foreach corner $corners {
   if {[llength $extra]} {
     problem "$corner: arcs of the model that the block does not have: [llength $extra]"
   }
+
+  # Compare arc by arc at each grid point
+  set misses {}
   set worst -1.0
   set worst_arc {}
-  set over 0
+  set point_worst {}
   set compared 0
   dict for {arc entry} $block {
     if {![dict exists $model $arc] || [lindex $arc 2] eq "through"} continue
     set difference [expr {abs([lindex [dict get $model $arc] 0] - [lindex $entry 0])}]
     incr compared
+    set point [lrange $arc 4 5]
+    if {![dict exists $point_worst $point] || $difference > [dict get $point_worst $point]} {
+      dict set point_worst $point $difference
+    }
     if {$difference > $limit_ps} {
-      incr over
+      lappend misses [list $difference $arc]
     }
     if {$difference > $worst} {
       set worst $difference
@@ -599,18 +916,38 @@ foreach corner $corners {
     problem "$corner: no arc to compare"
     continue
   }
-  lassign $worst_arc port clock kind rf
-  puts [format "check_views: %s: %d arcs compared, worst %s %s %s %s: model %.2f ps, block %.2f ps at %s" $corner $compared \
-    $port $clock $kind $rf [lindex [dict get $model $worst_arc] 0] [lindex [dict get $block $worst_arc] 0] \
-    [lindex [dict get $block $worst_arc] 1]]
+
+  # Report the worst arc, the worst error at each grid point and every arc over the limit
+  puts "check_views: $corner: $compared arcs compared at 9 grid points, worst [describe $worst_arc $grid $model $block]"
+  foreach clock_point {0 1 2} {
+    set row {}
+    foreach data_point {0 1 2} {
+      set point [list $clock_point $data_point]
+      lappend row "[lindex $point_names $data_point] [expr {[dict exists $point_worst $point] ? [format %.2f [dict get $point_worst $point]] : {none}}]"
+    }
+    puts "check_views: $corner: worst error at the [lindex $point_names $clock_point] clock slew, by data slew and load: [join $row {, }] ps"
+  }
   puts [format "FIGURE liberty_arc_error_ps_%s %.2f" $corner $worst]
   dict set figures $corner $worst
-  if {$over} {
-    problem "$corner: arcs over the limit of $limit_ps ps: $over, the worst [format %.2f $worst] ps"
+  if {[llength $misses]} {
+    set misses [lsort -real -decreasing -index 0 $misses]
+    set channel [open $work/misses_$corner.txt w]
+    foreach miss $misses {
+      puts $channel "$corner: [describe [lindex $miss 1] $grid $model $block]"
+    }
+    close $channel
+    foreach miss [lrange $misses 0 39] {
+      puts "check_views: $corner: over $limit_ps ps: [describe [lindex $miss 1] $grid $model $block]"
+    }
+    if {[llength $misses] > 40} {
+      puts "check_views: $corner: [expr {[llength $misses] - 40}] more in $work/misses_$corner.txt"
+    }
+    problem "$corner: arcs over the limit of $limit_ps ps: [llength $misses], the worst [format %.2f $worst] ps"
   }
 }
 
 # Verdict
+puts "check_views: finished in [expr {([clock seconds] - $check_started + 30) / 60}] min"
 set summary [join [lmap {corner value} $figures { format "%s %.2f" $corner $value }] ", "]
 if {[llength $problems]} {
   puts "FAIL check_views: liberty_arc_error_ps $summary (limit $limit_ps ps), problems found: [llength $problems]"

@@ -64,3 +64,12 @@ reason = "the core holds CU_DONE while its acknowledge is high, and the register
 scheme = "qualified"
 from = ["u_regs.config_hold_restore", "u_regs.config_hold_w_force", "u_regs.config_hold_fuse_en"]
 reason = "the register block holds the configuration while its request is high, and the core loads it only after the synchronized request"
+
+# Hand-off views committed in views/, against those that make views rebuilds
+[[rebuilt]]
+committed = "views/ciip_top.lef"
+built = "build/views/ciip_top.lef"
+
+[[rebuilt]]
+committed = "views/ciip_top_*.lib"
+built = "build/views/ciip_top_*.lib"
