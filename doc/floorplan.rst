@@ -2,34 +2,38 @@ Tuskegee-CIIP floorplan and clocking
 ====================================
 
 Tuskegee-CIIP is hardened as one flat macro, ``ciip_top``, with ten SRAMs and about
-105,000 standard cells in ASAP7. The decoder places it three times in an array, so
+124,000 placed standard cells in ASAP7 (106,873 from synthesis). The decoder places it three times in an array, so
 its outline, pin pattern and supply pins are the same in every position. The layout
 is built by OpenROAD-flow-scripts with the settings in ``flow/config.mk`` and the
 project's own hooks in ``flow/``. This guide explains how each part of the floorplan
 follows from the data flow and the numbers, and how you rebuild and check it.
 
 .. image:: ciip_placed.png
-   :alt: Placed layout with the ten SRAMs and the port edges
+   :alt: Placed layout r13 with the ten SRAMs and the port edges
+
+The placed layout r13, drawn by ``make layout-image``.
 
 Outline
 -------
 
 The outline is a rectangle of 1.25:1 that holds the synthesized cells and the macros
-at a starting utilization of 62%, counted over the core less the keep-out. The cells
-are counted with every flop as the scan flop that replaces it, since the swap follows
-the floorplan. The die grows in steps of 2.7 x 2.16 um. Each step keeps 1.25:1
-exactly, and with a core margin of 1.08 um it puts the core on whole rows (0.27 um),
-whole placement sites (0.054 um) and whole M4 tracks (0.048 um).
+at a starting utilization of 62%. The starting utilization is the cell and macro area
+over the core area less the keep-out, with every flop counted as the scan flop that
+replaces it, since the swap follows the floorplan. The outline is the smallest step
+that keeps it at or under 62%, and every other document uses this figure. The die
+grows in steps of 2.7 x 2.16 um. Each step keeps 1.25:1 exactly, and with a core margin
+of 1.08 um it puts the core on whole rows (0.27 um), whole placement sites (0.054 um)
+and whole M4 tracks (0.048 um).
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - Synthesized cells (RTL be21742)
-     - 104,866, of which 16,725 registers
+   * - Synthesized cells (RTL 148cfe9)
+     - 106,873, of which 17,990 registers
    * - Cell area with scan flops
-     - 15,623.6 um2
+     - 16,167.1 um2
    * - Macro area (ten SRAMs)
      - 11,539.1 um2
    * - Die
@@ -38,13 +42,16 @@ whole placement sites (0.054 um) and whole M4 tracks (0.048 um).
      - 238.14 x 190.08 um, 45,265.6 um2
    * - Keep-out inside the core
      - 22.92 x 22.92 um, 525.3 um2
+   * - Core less the keep-out
+     - 44,740.3 um2
    * - Starting utilization
-     - 60.7% (the next smaller step gives 62.1%)
+     - 61.9% (the next smaller step gives 63.4%)
 
-The outline step (``flow/outline.tcl``) computes this from the netlist at every run,
-so the die follows the RTL until the outline is frozen. The plan's estimate was
-11,000 um2 of cells and a core near 216 x 173 um. The RTL has about 40% more cell
-area than that, which makes each side about 11% longer.
+The outline step (``flow/outline.tcl``) computes this from the netlist at every run
+and prints it in the floorplan log. The figures above are from layout r13. The
+outline was frozen with the RTL, and the sign-off limits hold the die to 46,196 um2.
+The plan's estimate was 11,000 um2 of cells and a core near 216 x 173 um. The RTL has
+about 47% more cell area than that, which makes each side about 11% longer.
 
 The keep-out is a 24 x 24 um square at the northeast corner of the die, where the
 chip's process monitor sits in each array position. It is a placement blockage and a
@@ -147,7 +154,13 @@ M4 and M6 in turn, and the north and south edges use M5.
      - ``scan_in[i]``, ``scan_out[i]`` for the first half of the chains, then
        ``scan_en``, ``clk``, ``rst_n``, then the second half
      - M5
-     - x 4.24 to 236.12, the clock at 120.49
+     - x 22.28 to 236.12, the clock at 120.49, none in front of a macro
+
+The scan ports are spread over the spans of the south edge that no macro stands in
+front of, 2 um clear of the macros: three spans west of the clock (x 22.28 to 34.57,
+73.74 to 86.60 and 107.96 to 111.85) and one east of it. In front of the inter window
+SRAMs, which reach down to the core's first rows, a scan output's buffer could not sit
+next to its pin (see Output port buffers below).
 
 Each prediction port sits on the east edge at the same height and on the same layer as
 the inter port of the same name and bit (``pred_data[n]`` and ``inter_data[n]``,
@@ -196,8 +209,8 @@ the array on it.
      - 10.8
 
 Because the M8 straps lie over M6 straps of their own net, the two layers join through
-stacked vias. These are split into single cuts 5.4 um apart, so each leaves only a
-small landing pad on M7. The via arrays are spread to a cut pitch of 0.078 um up to M8
+stacked vias. These are split into single cuts 1.08 um apart, so each leaves only a
+small landing pad on M7 (32 x 54 nm). The via arrays are spread to a cut pitch of 0.078 um up to M8
 and 0.114 um between M8 and M9, as the design rules need. The platform gives M8 and M9
 no resistance, so ``flow/layer_rc.tcl`` sets 8.4e-3 and 8.9e-3 kohm/um for them.
 
@@ -215,6 +228,22 @@ Placement is timing-driven at the slow corner (SS, 0.63 V, 100 C) with the layou
 constraints, which carry the 5% derates and the 20 ps setup uncertainty. After detailed
 placement, ``flow/place_repair.tcl`` repairs setup on the placed wires and legalizes
 again. Signals route on M2 to M6, and the clock on M4 to M6.
+
+Output port buffers
+-------------------
+
+Each output port is driven by a buffer of its own. After global placement and the scan
+stitch, ``flow/port_buffers.tcl`` puts each of these on the free row site nearest its
+pin, clear of the macros, taps and keep-out, and marks it firm and do-not-touch, so
+that no later placement or repair step moves or removes it. In layout r13 the farthest
+stands 4.7 um from its pin, where global placement had left them up to 48 um away
+(r12). A timing model takes each output's delay over its load from the lumped-load
+table of the buffer that drives the port, without the shielding of the wire from the
+buffer to the pin. With the buffers 48 um away the models read up to 52 ps later than
+the routed block at SS; with the buffers at their pins they agree within 5 ps up to
+32 fF (the guide to the project's own checks, section Hand-off views). The long wire
+now runs from the output register to the buffer, inside the block, where every view
+sees it.
 
 Scan chains
 -----------
@@ -246,7 +275,7 @@ and last flop.
      - Flops a chain
    * - 0 to 46
      - ``clk``
-     - 382 at most (17,776 in all)
+     - 361 to 382 (17,889 in all, layout r13)
    * - 47
      - ``hclk``
      - 101
@@ -276,7 +305,8 @@ keep insertion at or under 380 ps and skew at or under 60 ps at every corner, an
 registers on port paths (the inter, command, neighbor and prediction stream registers
 along the west, north and east edges) must lie within 25 ps of the mean arrival,
 because sign-off holds them to 5% of the period. ``rst_n`` enters beside ``clk`` and
-reaches the two-flop synchronizer and the four handshake gates, bounded to one period.
+reaches only the first flop of the core's two-flop reset synchronizer, bounded to one
+period.
 
 ``hclk`` serves only the register block, which sits next to its pins, so its tree is
 short. The two clocks are asynchronous. Every path between them is bounded to one core
@@ -290,9 +320,13 @@ Clock tree
 ----------
 
 The tree is built from BUFx8, BUFx12f, BUFx16f and BUFx24 buffers with a BUFx24 root.
-With the libraries' full choice the tree builder picked small root buffers and reached
-about 410 ps of insertion at SS. The tree builder's skew bound is 30 ps, and clock wires
-are estimated on M5 (19 ohm/um) rather than at the platform's average of 51 ohm/um.
+With the libraries' full choice (run r6) the tree builder picked small root buffers
+and reached 404 to 413 ps of insertion at SS. The tree builder's skew bound is
+30 ps, and clock wires are estimated on M5 (19 ohm/um) rather than at the platform's
+average of 51 ohm/um. The tree is built in LVT, and the ECO on the routed database gives
+each of its buffers and inverters the SLVT twin of the same footprint. That took the
+insertion at SS from 368.8 ps (r11) to 317.5 ps (r12) with no change to the wires.
+Layout r13 reads 306.7 ps.
 
 The SRAM clock pins are taken off their nets while the tree is built
 (``flow/clock_tree.tcl``), because the tree builder would otherwise put the macros on a
@@ -304,7 +338,7 @@ then evened out with the macros on it. Hung straight on the nearest leaf net ins
 the macros saw 226 ps of slew and arrived about 90 ps after the registers.
 
 The figures below are measured by ``make clock-figures`` on the routed layout with its
-extracted parasitics (run r8c).
+extracted parasitics (layout r13).
 
 .. list-table::
    :header-rows: 1
@@ -314,20 +348,20 @@ extracted parasitics (run r8c).
      - Skew (ps)
      - Port registers from the mean (ps)
    * - SS
-     - 367.3
-     - 27.7
-     - 14.4
+     - 306.7
+     - 39.2
+     - 11.0
    * - TT
-     - 281.0
-     - 26.5
-     - 13.2
+     - 239.7
+     - 27.2
+     - 10.8
    * - FF
-     - 234.0
-     - 28.4
-     - 13.2
+     - 205.5
+     - 22.1
+     - 11.2
 
-``scan_en`` reaches its 17,890 pins through a buffer tree that the placement's repair
-builds for slew and load.
+``scan_en`` reaches 18,003 pins (17,990 scan flops and 13 clock gates) through a
+buffer tree that the placement's repair builds for slew and load.
 
 Routing and repair
 ------------------
@@ -336,9 +370,8 @@ The stages after placement repair setup and hold at the slow and the fast corner
 together, with a hold margin of 10 ps. Global routing derates M2 to M5 by 0.25 and M6 by
 0.10 (``flow/global_route.tcl``), since the M6 supply straps already take their tracks
 out of the grid, and a flat derate of 0.25 left 69 gcell edges over capacity, 54 of them
-on M6. With these derates the first global route leaves at most two gcell edges over
-the derated capacity, in the strip between the south edge and the window stores where
-the scan ports' wires run, and these have free tracks. Detailed routing runs
+on M6. With these derates the first global route of layout r13 leaves three gcell edges
+over the derated capacity, one track each, and these have free tracks. Detailed routing runs
 on M2 to M6 and leaves M7 free, and antennas are checked and repaired after it.
 
 ``flow/eco.tcl`` then times the routed design on extracted wires, repairs setup, hold
@@ -424,10 +457,14 @@ or holds more than 450 flops.
 ``make flow-ci`` fails on an unconstrained endpoint, a name in the constraints that
 matches nothing, an illegal macro, a supply pin on no supply net, an unrouted net, a
 router violation, or negative setup or hold slack in either mode at either corner,
-unless ``signoff/pending`` lists it. It takes about 8 minutes on 8 threads.
+unless ``signoff/pending`` lists it. From an empty build folder it took about 5 minutes
+on 8 threads on the project's machine for layout r13.
 
 The SRAM timing views are typical only, so every slack on an SRAM path is an estimate.
 The run records in ``runs/`` give the placed and routed timing of each run.
 
 .. image:: ciip_routed.png
-   :alt: Routed layout
+   :alt: Routed layout r13
+
+The routed layout r13, drawn by ``make routed-image``: the SRAMs outlined and named,
+the standard cells, and the M9 VDD straps.

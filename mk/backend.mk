@@ -74,6 +74,6 @@ flow-ci:
 # Draw the routed design for the documents
 .PHONY: routed-image
 routed-image: $(FLOW_RESULTS)/6_final.gds
-	LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def LAYOUT_IMAGE=$(FLOW_BUILD)/routed.png QT_QPA_PLATFORM=offscreen \
+	LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def LAYOUT_IMAGE=$(FLOW_BUILD)/routed.png LAYOUT_ROUTED=1 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -threads 4 scripts/layout_image.tcl
 	magick $(FLOW_BUILD)/routed.png -resize 640x -colors 16 PNG8:doc/ciip_routed.png

@@ -22,3 +22,5 @@ r8d,148cfe9,as r8c with placement seed 2,route,-28.6,-304,10.2 (FF),1 edge over 
 r8e,148cfe9,as r8c with placement seed 3,route,-54.2,-18021,9.5 (FF),2 edges over derated capacity,0,,,240.3 x 192.24,,r8_signoff_and_grid.rst
 r10,148cfe9,ECO stage of r9 with the SLVT libraries loaded,eco,-23.1,-1037,10.4 (FF),,,,,240.3 x 192.24,,r10_slvt_eco.rst
 r11,148cfe9,as r9 with the SLVT swap after the repair rounds and supply vias every 1.08 um,route,3.0,0,9.7 (FF),2 edges over derated capacity,0,122259,17697,240.3 x 192.24,,r11_slvt_swap_and_grid.rst
+r12,148cfe9,as r11 with the clock tree in SLVT and the setup swap to 15 ps,route,9.8,0,10.1 (FF),2 edges over derated capacity,0,122127,,240.3 x 192.24,65 routed,r12_clock_tree_slvt.rst
+r13,148cfe9,as r12 with the output port buffers at their pins and the scan pins clear of the window SRAMs,route,15.2,0,9.8 (FF),3 edges over derated capacity,0,123654,,240.3 x 192.24,65 routed,r13_port_buffers_at_pins.rst

@@ -32,6 +32,18 @@ proc draw_layout {} {
     gui::set_display_controls "Nets/Ground" visible false
   }
 
+  # Keep a routed picture to the cells, the macros and the M9 straps, since the signal
+  # wires on M2 to M6 and the M8 straps cover the macros at a small size
+  if {[info exists ::env(LAYOUT_ROUTED)]} {
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Layers/M9" visible true
+    gui::set_display_controls "Nets/Power" visible true
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Misc/Instances/Names" visible true
+    gui::set_display_controls "Misc/Instances/Pins" visible false
+  }
+
   # Overlay the estimated routing congestion when asked for
   if {[info exists ::env(LAYOUT_CONGESTION)]} {
     gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
