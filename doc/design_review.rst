@@ -3,7 +3,7 @@ Tuskegee-CIIP design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second time later from the same two
-documents. Each finding below was worked through as a concrete case. The
+documents. The implementation was reviewed a third time. Each finding below was worked through as a concrete case. The
 table gives the case, its severity, the fix that the specification and RTL
 carry, and the bench run or sign-off check that covers it. Bench runs are
 named by their ``+test`` value and are described in the testbench's own
@@ -147,3 +147,67 @@ Second review
      - Partners restart at unit boundaries. The first command beat carries a
        marker bit, and a stray second beat is dropped.
      - ``core_reset`` (stray second beat, restart)
+
+Third review
+------------
+
+The implementation at commit 76209bc, layout r11, was reviewed against the same two
+documents and the project's own. The table gives its findings F2 to F8, which concern
+the hand-off views, the documents and the bench; none changed the RTL. The whole
+sign-off runs that followed are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F2
+     - The abstract merges the grid's M7 via pads into full-width M7 bars, which
+       would block the chip's M7 routes over the array.
+     - High
+     - The view script writes each pad as its own small shape (4,997 pads).
+     - ``make check-views`` (abstract rules)
+   * - F3
+     - The timing models were compared with the block at one input slew and
+       4 fF only.
+     - Medium
+     - Every port arc is compared at nine points of the models' own ranges at
+       SS, TT and FF. The first such run found the output arcs up to 52 ps off,
+       since the port buffers stood up to 48 um from their pins; they now stand
+       at their pins (layout r13), and the output tables end at 32 fF.
+     - ``make check-views``, ``make check-views-fault``
+   * - F4
+     - The README's clock and scan figures came from an older layout.
+     - Low
+     - Every figure of the README and the floorplan and clocking guide names
+       the layout or run it comes from.
+     - Documents
+   * - F5
+     - The README's picture showed an older layout.
+     - Low
+     - ``make routed-image`` draws the current layout with the macros named.
+     - Documents
+   * - F6
+     - Both mode constraints said that ``rst_n`` gates the stream handshakes
+       from its pin, which is no longer true.
+     - Low
+     - The comments say that ``rst_n`` reaches only the reset synchronizer, and
+       the specification states that a core reset needs ``clk`` running.
+     - ``core_reset`` (``rst_n`` with ``clk`` stopped), ``make sim-reset-fault``
+   * - F7
+     - Mutant ``copy_ok[1]`` stuck at 1 in the scheduler survives, and no run
+       checks it.
+     - Medium
+     - The stimulus that would reach it was worked through; at 16 lanes the
+       mutant changes only when beats leave, which no check from the
+       specification can see. Listed as a known weakness.
+     - ``tb/README.rst``, section Known weaknesses
+   * - F8
+     - The README gave the starting utilization as both 61% and 62%.
+     - Low
+     - The floorplan and clocking guide defines it once, as 62%.
+     - Documents

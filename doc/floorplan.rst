@@ -2,11 +2,12 @@ Tuskegee-CIIP floorplan and clocking
 ====================================
 
 Tuskegee-CIIP is hardened as one flat macro, ``ciip_top``, with ten SRAMs and about
-124,000 placed standard cells in ASAP7 (106,873 from synthesis). The decoder places it three times in an array, so
-its outline, pin pattern and supply pins are the same in every position. The layout
-is built by OpenROAD-flow-scripts with the settings in ``flow/config.mk`` and the
-project's own hooks in ``flow/``. This guide explains how each part of the floorplan
-follows from the data flow and the numbers, and how you rebuild and check it.
+124,000 placed standard cells in ASAP7 (106,863 from synthesis). The decoder places it
+three times in an array, so its outline, pin pattern and supply pins are the same in
+every position. The layout is built by OpenROAD-flow-scripts with the settings in
+``flow/config.mk`` and the project's own hooks in ``flow/``. This guide explains how
+each part of the floorplan follows from the data flow and the numbers, and how you
+rebuild and check it.
 
 .. image:: ciip_placed.png
    :alt: Placed layout r13 with the ten SRAMs and the port edges
@@ -31,7 +32,8 @@ and whole M4 tracks (0.048 um).
    * - Quantity
      - Value
    * - Synthesized cells (RTL 148cfe9)
-     - 106,873, of which 17,990 registers
+     - 106,873 with the 10 SRAMs (106,863 standard cells), of which 17,990
+       registers
    * - Cell area with scan flops
      - 16,167.1 um2
    * - Macro area (ten SRAMs)

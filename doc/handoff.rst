@@ -11,36 +11,53 @@ Tuskegee-CIIP floorplan and clocking guide.
 Views
 -----
 
-``make views`` writes the views into ``build/views`` from the routed layout. They
-are rebuilt from the flow's results and are never committed.
+``make views`` writes every view into ``build/views`` from the routed layout. The
+abstract and the three timing models are also committed in ``views/``, written from
+the layout that signed off, and the sign-off command compares them with the ones that
+``make views`` rebuilds. Take them from ``views/`` for floorplanning and timing at the
+top. The layout, netlist and parasitics are too large to commit, so rebuild them with
+``make final`` and ``make views``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Committed
      - Made from
    * - Layout
      - ``ciip_top.gds``
+     - No
      - The flow's merged GDS, copied
    * - Abstract
      - ``ciip_top.lef``
-     - The routed database, by ``write_abstract_lef``
+     - Yes
+     - The routed database, by ``write_abstract_lef``, with its obstructions reduced to
+       routing and cut layers and the M7 via pads written one by one
    * - Pin list
      - ``ciip_top_pins.txt``
+     - No
      - The routed database, every signal pin by edge with its offset and layer
    * - Timing models
      - ``ciip_top_SS.lib``, ``ciip_top_TT.lib``, ``ciip_top_FF.lib``
+     - Yes
      - The routed database and the extracted parasitics, by ``write_timing_model``
    * - Netlist
      - ``ciip_top.v``
+     - No
      - The flow's final netlist, scan chains stitched
    * - Parasitics
      - ``ciip_top_SS.spef``, ``ciip_top_TT.spef``, ``ciip_top_FF.spef``
+     - No
      - The routed DEF, extracted in OpenROAD as sign-off extracts it
    * - Constraints
      - ``ciip_top_func.sdc``, ``ciip_top_shift.sdc``
+     - No (``constraints/``)
      - Copies of the block's functional and scan shift constraints
+
+Each committed view names ``scripts/write_views.tcl`` as its generator on its first
+line. Do not edit them by hand, since sign-off fails when they differ from the rebuilt
+ones.
 
 The parasitics are extracted with the kit's rules and with the via resistances of
 its ``setRC.tcl``, which its technology LEF lacks. The flow's own SPEF comes from
@@ -93,6 +110,17 @@ earliest delays and the other the latest, both as tables over the clock's slew a
 the output's load. The clock pins carry the block's shortest and longest clock tree
 paths, its minimum period and its pulse width.
 
+The output tables end at 32 fF over each pin's own capacitance, eight times the
+4 fF port load that the specification gives, and each output's ``max_capacitance``
+says so. Keep each output's load at the top within that limit, with a buffer near
+the pin where a net is long. The timer writes an output's table from the lumped-load
+table of the buffer that drives the port, without the shielding of the wire from the
+buffer to the pin, so the model reads later than the block as the load grows. Every
+output's buffer stands within 5 um of its pin (the Tuskegee-CIIP floorplan and
+clocking guide, section Output port buffers), and ``make check-views`` finds the
+models within 5 ps of the routed block up to 32 fF at every corner. At 64 fF it
+found up to 6.2 ps at SS.
+
 The setup and hold arcs already hold the block's 5% on-chip variation, the flops'
 checks and the clock tree's latency inside the block. The clock-to-output arcs are
 plain delays. Time the models at the top with the same derates as the block
@@ -101,8 +129,9 @@ cell delays but not to the checks. The models were compared against the block in
 exactly that way.
 
 An input's hold arc is large at every corner because data is captured at the end of
-the block's clock tree. At SS, data must stay up to about 220 ps after the ``clk``
-edge at the stream ports, and up to 240 ps at the scan inputs. The top's clock to
+the block's clock tree. In the SS model of layout r13, data must stay up to 226 ps
+after the ``clk`` edge at the stream ports and up to 257 ps at the scan inputs, at the
+largest slews of the tables (163 and 162 ps in the FF model). The top's clock to
 the three instances must therefore be balanced with the block's insertion delay,
 as the Tuskegee-CIIP floorplan and clocking guide, section Clocks, describes.
 
@@ -140,7 +169,7 @@ Tuskegee-CIIP floorplan and clocking guide gives in its section Ports.
    * - South
      - ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]``, ``scan_out[1]`` and so on to
        ``scan_out[23]``, then ``scan_en``, ``clk``, ``rst_n``, then ``scan_in[24]``,
-       ``scan_out[24]`` and so on to ``scan_out[47]``
+       ``scan_out[24]`` and so on to ``scan_out[47]``, none in front of a macro
 
 ``ciip_top_pins.txt`` gives every pin with its offset and layer. Each prediction
 pin sits at the same height and on the same layer as the inter pin of the same name
@@ -154,6 +183,116 @@ Supply pins
 pitch of 16.2 um and the M9 straps south to north at 10.8 um, each 1.6 um wide, as
 the Tuskegee-CIIP floorplan and clocking guide, section Power grid, gives. Connect
 the chip's grid to them from M9 or above. The straps stop short of the keep-out.
+
+The block's static drop at its power on the workload, with the SRAMs at 1.8 mW
+each and each rail fed over its whole M9 pins, is 2.39% (16.7 mV) on the worst rail in
+sign-off run s4 (limit 3%). The drop in the chip's grid down to the M9 pins
+comes on top of that, so the chip's budget for the drop from the bumps to the pins
+is its own limit less this figure.
+
+Clocks
+------
+
+Both clocks enter on the pins that the section Pins gives, and each has a tree of
+its own inside the block. Balance the chip's clock to the three instances against
+the block's insertion delay, so that the stream registers of neighboring
+instances and of the decoder pipe see the same edge. The figures below are from
+layout r13, measured on its extracted parasitics by ``make clock-figures`` for
+``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion at the latest flop (ps)
+     - Mean arrival at the flops (ps)
+     - Skew (ps)
+     - Stream registers from the mean (ps)
+   * - SS
+     - 306.7
+     - 294.8
+     - 39.2
+     - 11.0
+   * - TT
+     - 239.7
+     - 228.7
+     - 27.2
+     - 10.8
+   * - FF
+     - 205.5
+     - 194.6
+     - 22.1
+     - 11.2
+
+Sign-off run s4 read a mean latency of 271 ps and a skew of 25.8 ps at SS. Balance
+to the mean arrival, since the port budgets count from it. ``hclk`` has a short tree
+of its own at the register block.
+
+The timing models carry the insertion delay in their arcs, so a top timed with
+them needs no latency of its own for the block. A top that is timed flat, from the
+netlist and parasitics, sees the tree directly.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Behavior inside the block
+   * - ``rst_n``
+     - ``clk``
+     - Asynchronous at the pin, synchronized by two flops, so it acts only while
+       ``clk`` runs. Hold it low for at least three ``clk`` cycles.
+   * - ``hresetn``
+     - ``hclk``
+     - Synchronous to ``hclk`` with no synchronizer. Release it in step with
+       ``hclk``, as AHB-Lite requires.
+
+At power-on, hold both low with both clocks running, release ``hresetn`` first and
+``rst_n`` afterwards, as the testbench does (eight ``clk`` cycles low, then
+``hresetn``, then ``rst_n``). The core then asks the register block for its
+configuration, and ``cmd_ready`` rises once the configuration lands, about four
+``hclk`` cycles after the core leaves reset. Either reset can also be pulsed alone
+later. The interface document, section Resets, gives what each reset does at the
+ports and how every stream partner restarts.
+
+Registers
+---------
+
+The AHB-Lite register block on ``hclk`` holds the identification, configuration,
+status, completed-CU count and scratch registers. The interface document, section
+Registers, gives the map, the reset values and the rules for reading ``CU_DONE``.
+
+Scan
+----
+
+Every flop is a scan flop, stitched into 48 chains after placement. Chains 0 to 46
+hold the ``clk`` flops and chain 47 the ``hclk`` flops, so no chain crosses between
+clocks. The ports are ``scan_in[47:0]``, ``scan_out[47:0]`` and ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - Clocks
+     - Constraints
+   * - Functional
+     - 0
+     - ``clk`` at 666 ps, ``hclk`` at 2.5 ns
+     - ``ciip_top_func.sdc``
+   * - Scan shift
+     - 1
+     - Both at 10 ns from the tester
+     - ``ciip_top_shift.sdc``
+
+The ASAP7 scan flop has only an inverted output, so a chain inverts a pattern when
+its length is odd. In layout r13 chains 0 to 46 hold 361 to 382 flops
+(17,889 in all) and chain 47 holds 101. ``build/flow/results/asap7/ciip/base/scan_chains.tsv``
+lists each chain's clock, length, first flop and last flop. Tie ``scan_en`` to 0
+outside test. Scan capture is not constrained, and no test patterns are delivered.
 
 Keep-out
 --------
@@ -197,10 +336,13 @@ block flat at each corner, from its netlist, parasitics and that corner's
 libraries, with the functional constraints less the driving cell. It also times
 each model as the only instance of a top with the same ports and constraints. With
 zero port delays and no clock uncertainty, it compares every arc (setup and hold of
-each input to ``clk`` or ``hclk`` for each transition, and the earliest and latest
-clock-to-output of each output). An arc that differs by more than 5 ps, or that
-one side has and the other lacks, fails the check. It prints the worst arc of each
-corner as ``FIGURE liberty_arc_error_ps_SS`` (and ``_TT``, ``_FF``), and a last
-line that starts with ``PASS`` or ``FAIL``. The block's arcs take about five
-minutes a corner and are kept in ``build/views/check``. They are measured again
-only when the netlist, parasitics or constraints change.
+each input to ``clk`` or ``hclk`` for each transition, the setup of ``rst_n``, and
+the earliest and latest clock-to-output of each output) at nine points of a grid of
+clock slews, input slews and output loads taken from the model's own tables. An arc
+that differs by more than 5 ps, or that one side has and the other lacks, fails the
+check. It prints the worst arc of each corner as ``FIGURE liberty_arc_error_ps_SS``
+(and ``_TT``, ``_FF``), and a last line that starts with ``PASS`` or ``FAIL``. The
+three corners are timed side by side. The block's arcs are kept in
+``build/views/check`` and measured again only when the netlist, parasitics,
+constraints or grid change. The guide to the project's own checks, section
+Hand-off views, describes the grid.
