@@ -186,7 +186,7 @@ the chip's grid to them from M9 or above. The straps stop short of the keep-out.
 
 The block's static drop at its power on the workload, with the SRAMs at 1.8 mW
 each and each rail fed over its whole M9 pins, is 2.39% (16.7 mV) on the worst rail in
-sign-off run s4 (limit 3%). The drop in the chip's grid down to the M9 pins
+sign-off run s5 (limit 3%). The drop in the chip's grid down to the M9 pins
 comes on top of that, so the chip's budget for the drop from the bumps to the pins
 is its own limit less this figure.
 
@@ -224,7 +224,7 @@ layout r13, measured on its extracted parasitics by ``make clock-figures`` for
      - 22.1
      - 11.2
 
-Sign-off run s4 read a mean latency of 271 ps and a skew of 25.8 ps at SS. Balance
+Sign-off run s5 read a mean latency of 271 ps and a skew of 25.8 ps at SS. Balance
 to the mean arrival, since the port budgets count from it. ``hclk`` has a short tree
 of its own at the register block.
 
