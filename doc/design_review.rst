@@ -205,7 +205,7 @@ sign-off runs that followed are recorded in ``runs/``.
      - The stimulus that would reach it was worked through; at 16 lanes the
        mutant changes only when beats leave, which no check from the
        specification can see. Listed as a known weakness.
-     - ``tb/README.rst``, section Known weaknesses
+     - The testbench's README, section Known weaknesses
    * - F8
      - The README gave the starting utilization as both 61% and 62%.
      - Low
