@@ -7,10 +7,12 @@ EQUIVALENCE_WALL_S = 3600
 
 # eqcheck refuses a path through a symbolic link and inputs in its working folder, so it
 # runs in the resolved build folder, with its inputs one folder below.
-EQUIVALENCE_DIR = $(realpath $(BUILD))/equivalence
+EQUIVALENCE_DIR ?= $(realpath $(BUILD))/equivalence
 EQUIVALENCE_INPUTS = $(EQUIVALENCE_DIR)/inputs
 EQUIVALENCE_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 EQUIVALENCE_STAGES ?= $(FLOW_BUILD)/synth/stages
+EQUIVALENCE_SYNTH_HASHES ?= $(FLOW_HASHES)/synth
+EQUIVALENCE_RTL_PATTERN ?= ' rtl/'
 
 # Slow-corner RVT, LVT and SLVT cells and the SRAM macros, for the functions of the cells
 EQUIVALENCE_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -28,7 +30,7 @@ EQUIVALENCE_LIBS = $(foreach vt,R L SL,$(addprefix $(EQUIVALENCE_LIB_DIR)/asap7s
 equivalence:
 	@test -f $(EQUIVALENCE_NETLIST) || { echo "$@: $(EQUIVALENCE_NETLIST) is missing (the flow's last netlist)"; echo "FAIL equivalence: no input"; exit 1; }
 	@sha256sum $(RTL_FILES) | cut -d' ' -f1 | sort > $(dir $(EQUIVALENCE_DIR))equivalence_rtl.now
-	@grep ' rtl/' $(FLOW_HASHES)/synth | cut -d' ' -f1 | sort | cmp -s - $(dir $(EQUIVALENCE_DIR))equivalence_rtl.now || \
+	@grep $(EQUIVALENCE_RTL_PATTERN) $(EQUIVALENCE_SYNTH_HASHES) | cut -d' ' -f1 | sort | cmp -s - $(dir $(EQUIVALENCE_DIR))equivalence_rtl.now || \
 	  { echo "$@: the netlist was synthesized from other RTL than $(firstword $(RTL_FILES)) and the rest; rebuild the flow"; \
 	    echo "FAIL equivalence: netlist older than the RTL"; exit 1; }
 	rm -rf $(EQUIVALENCE_DIR)

@@ -15,3 +15,8 @@ layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # DEF of a database: $(call write_def,ODB,DEF)
 write_def = ODB_FILE=$(1) DEF_FILE=$(2) $(LAYOUT_TOOL) -exit -no_init -threads $(LAYOUT_THREADS) \
   $(FLOW_HOME)/scripts/write_def.tcl
+
+# Flow steps on the router in another work folder: $(call layout_in,WORK FOLDER,TARGETS)
+layout_in = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(1) \
+  OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(LAYOUT_THREADS) $(2)
