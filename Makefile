@@ -15,4 +15,6 @@ include mk/flow.mk
 include mk/backend.mk
 include mk/checks.mk
 include mk/views.mk
+include mk/eco.mk
+include mk/eco_bench.mk
 include mk/ci.mk

@@ -256,6 +256,10 @@ Every access is a 32-bit access to the word at ``haddr[11:2]``; ``hsize`` and
 of ``CU_DONE``, which wait for the core. An ERROR response is the usual two
 cycles, ``hreadyout`` 0 then 1 with ``hresp`` 1 in both.
 
+The table gives the register map of release 1.1. Release 1.0 (commit 4084c07,
+layout r13) has the same map without ``VERSION``, so in release 1.0 offset
+0x014 is RAZ/WI like the other unused offsets.
+
 .. list-table::
    :header-rows: 1
 
@@ -289,6 +293,12 @@ cycles, ``hreadyout`` 0 then 1 with ``hresp`` 1 in both.
      - RW
      - 0
      - Free for software
+   * - 0x014
+     - ``VERSION``
+     - RO
+     - 0x00010001
+     - ``[31:16]`` major release, ``[15:0]`` minor release. Added in
+       release 1.1.
    * - others
      -
      - RAZ/WI
@@ -297,6 +307,11 @@ cycles, ``hreadyout`` 0 then 1 with ``hresp`` 1 in both.
 
 FUSE_EN enables fusion of the two best modes. W_FORCE, when not 0, replaces
 the derived blend weight.
+
+``VERSION`` reads 0x00010001 in release 1.1 (major 1, minor 1) in every
+transfer, the first one after either reset included. A write to ``VERSION``
+is ignored with an OKAY response and changes no other register. Offsets from
+0x018 up stay RAZ/WI.
 
 CORE_RESET is 1 from the time the core enters reset until it has received
 its configuration after the reset. CONFIG_PENDING is 1 while a configuration
