@@ -211,3 +211,36 @@ sign-off runs that followed are recorded in ``runs/``.
      - Low
      - The floorplan and clocking guide defines it once, as 62%.
      - Documents
+
+Review of release 1.0
+---------------------
+
+Release 1.0 (commit 4084c07, layout r13) was reviewed as delivered. The table gives its
+findings F10 and F11, which concern the hand-off constraints and the run table; neither
+changed the RTL or the layout. Both are closed in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F10
+     - The hand-off constraints that ``make views`` writes were copies of the
+       project's, which source a file of the sign-off install to find the
+       reference pin of every port delay, so a chip team without that install
+       cannot read them.
+     - High
+     - ``make views`` writes stand-alone constraints with each reference pin
+       written out, found on the routed block as the sign-off command finds
+       it.
+     - ``make check-handoff-sdc`` (port slacks against the sign-off run
+       within 1 ps), ``make check-handoff-sdc-fault``
+   * - F11
+     - The run table lacked run r9 and the whole sign-off runs s1 to s6.
+     - Low
+     - Each has its row, with the figures of its record.
+     - ``runs/runs.csv``

@@ -14,13 +14,19 @@ r6b,5901341,as r6a with each SRAM buffer's input chosen by trial for the mean ar
 r7a,a1f0a43,tree of BUFx8 to BUFx24 and repair at both corners,route,-34.5,-2862,9.1 (FF),0,0,122749,17636,240.3 x 192.24,65 routed,r7_timing_closed_route.rst
 r7b,a1f0a43,as r7a with the repairs priced for period,route,-17.3,-267,10.2 (FF),0,0,124067,17818,240.3 x 192.24,65 routed,r7_timing_closed_route.rst
 r7c,a1f0a43,as r7b with 15 ps of setup margin in every repair,route,-17.3,-178,7.8 (FF),0,0,,,240.3 x 192.24,,r7_timing_closed_route.rst
-r7b,a1f0a43,whole sign-off of r7b,signoff,-11.6,-47,9.8,0,418 M7.W.5 markers,,17818,240.3 x 192.24,,r8_signoff_and_grid.rst
+s1,a1f0a43,whole sign-off of r7b,signoff,-11.6,-47,9.8,,418 M7.W.5 markers,124067,,240.3 x 192.24,,s1_first_signoff.rst
 r8a,148cfe9,as r7b,route,-22.7,-567,9.9 (FF),0,0,123043,17876,240.3 x 192.24,,r8_signoff_and_grid.rst
 r8b,148cfe9,as r8a with the repairs priced for period at placement too,route,-41.8,,2.7 (FF),0,0,,,240.3 x 192.24,,r8_signoff_and_grid.rst
 r8c,148cfe9,as r8a with the plain V6 via in the grid,route,-23.0,-988,10.4 (FF),2 edges over derated capacity,0,122375,17755,240.3 x 192.24,,r8_signoff_and_grid.rst
 r8d,148cfe9,as r8c with placement seed 2,route,-28.6,-304,10.2 (FF),1 edge over derated capacity,0,,,240.3 x 192.24,,r8_signoff_and_grid.rst
 r8e,148cfe9,as r8c with placement seed 3,route,-54.2,-18021,9.5 (FF),2 edges over derated capacity,0,,,240.3 x 192.24,,r8_signoff_and_grid.rst
+r9,148cfe9,as r8c for the second whole sign-off,route,-23.0,-990,10.4 (FF),2 edges over derated capacity,0,,,240.3 x 192.24,,r11_slvt_swap_and_grid.rst
 r10,148cfe9,ECO stage of r9 with the SLVT libraries loaded,eco,-23.1,-1037,10.4 (FF),,,,,240.3 x 192.24,,r10_slvt_eco.rst
+s2,148cfe9,whole sign-off of r9,signoff,-18.2,-380,8.0,,0,122369,17754.9,240.3 x 192.24,,s2_second_signoff.rst
 r11,148cfe9,as r9 with the SLVT swap after the repair rounds and supply vias every 1.08 um,route,3.0,0,9.7 (FF),2 edges over derated capacity,0,122259,17697,240.3 x 192.24,,r11_slvt_swap_and_grid.rst
+s3,148cfe9,whole sign-off of r11,signoff,5.2,0,9.7,,0,122253,17697.1,240.3 x 192.24,,s3_third_signoff.rst
 r12,148cfe9,as r11 with the clock tree in SLVT and the setup swap to 15 ps,route,9.8,0,10.1 (FF),2 edges over derated capacity,0,122127,,240.3 x 192.24,65 routed,r12_clock_tree_slvt.rst
 r13,148cfe9,as r12 with the output port buffers at their pins and the scan pins clear of the window SRAMs,route,15.2,0,9.8 (FF),3 edges over derated capacity,0,123654,,240.3 x 192.24,65 routed,r13_port_buffers_at_pins.rst
+s4,148cfe9,whole sign-off of r13 from a clean checkout of ae304c4,signoff,16.0,0,9.8,,0,123654,17873.6,240.3 x 192.24,,s4_fourth_signoff.rst
+s5,148cfe9,whole sign-off of r13 from a clean checkout of 4084c07,signoff,16.0,0,9.8,,0,123654,17873.6,240.3 x 192.24,,s5_fifth_signoff.rst
+s6,148cfe9,release run of the sign-off command on r13 from a clean clone of 2a2b995,signoff,16.0,0,9.8,,0,123654,,240.3 x 192.24,,s6_release_run.rst

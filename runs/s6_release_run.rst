@@ -42,8 +42,8 @@ It took 63 minutes at 4 cores and ended::
 
 ``report.json`` of the run holds ``"release": true`` and no check left out. The lock
 check compared the project with the locked limits (2 of 2 items); in s5 it had nothing to
-compare. The record check compared the run's 18 recorded figures with those that s5 wrote
-to ``runs/signoff.csv`` and found each within its bound; read from the report, setup slack
+compare. The record check passed its 18 items against the 16 figures that s5 wrote to
+``runs/signoff.csv``, each within its bound; read from the report, setup slack
 at SS, TT and FF is +16.0, +121.2 and +164.2 ps, hold slack at FF +9.8 ps, clock latency
 271 ps, skew 25.8 ps, port skew 13.8 ps, IR drop 2.39% (16.7 mV), 123,654 placed cells,
 99.5 mW, lines 99.9% and branches 99.7%: the figures of s5 and of the README's table.
