@@ -29,10 +29,13 @@ require = @test -f $(1) || { echo "$@: $(1) is missing ($(2))"; echo "FAIL $@: n
 # functions, so the run-time copy names them by their RVT twins.
 cell_twins = mkdir -p $(dir $(2)) && sed -E 's/_ASAP7_75t_(L|SL|SRAM)\b/_ASAP7_75t_R/g' $(1) > $(2)
 
-.PHONY: own-checks slvt-share clock-figures scan-sim xprop-sim xprop-rtl xprop-netlist
+.PHONY: own-checks own-checks-on-views slvt-share clock-figures scan-sim xprop-sim xprop-rtl xprop-netlist
 
 # Run every own check; make -k reports them all
 own-checks: slvt-share clock-figures scan-sim xprop-sim check-views
+
+# The same checks on views already built, so that they can run beside a sign-off run
+own-checks-on-views: slvt-share clock-figures scan-sim xprop-sim check-views-only
 
 # SLVT share of the final layout's cells
 slvt-share:
