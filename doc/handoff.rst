@@ -51,9 +51,11 @@ top. The layout, netlist and parasitics are too large to commit, so rebuild them
      - No
      - The routed DEF, extracted in OpenROAD as sign-off extracts it
    * - Constraints
-     - ``ciip_top_func.sdc``, ``ciip_top_shift.sdc``
+     - ``ciip_top_func_SS.sdc``, ``ciip_top_func_TT.sdc``, ``ciip_top_func_FF.sdc``,
+       ``ciip_top_shift_SS.sdc``, ``ciip_top_shift_TT.sdc``, ``ciip_top_shift_FF.sdc``
      - No (``constraints/``)
-     - Copies of the block's functional and scan shift constraints
+     - The block's functional and scan shift constraints, with the reference pin of
+       every port delay written out for each corner by ``scripts/handoff_sdc.tcl``
 
 Each committed view names ``scripts/write_views.tcl`` as its generator on its first
 line. Do not edit them by hand, since sign-off fails when they differ from the rebuilt
@@ -66,8 +68,69 @@ another extractor, and the block's timing on it differed from sign-off's by up t
 three SPEF files hold the same extraction. They are named by corner so that a chip
 flow can give each corner its own file.
 
-The constraints source the sign-off command's ``sdc.tcl`` for the port budgets,
-which count from the mean clock arrival at the block's registers.
+Constraints
+-----------
+
+There is one constraint file for each mode and corner, ``ciip_top_MODE_CORNER.sdc``
+with MODE ``func`` or ``shift`` and CORNER ``SS``, ``TT`` or ``FF``. Each holds the
+constraints that the block was signed off with: clocks, uncertainty, case analysis on
+``scan_en``, derates, port drive and load, port delays, the bound on ``rst_n`` and the
+paths between ``clk`` and ``hclk``. They need no file outside the views. Time each
+corner with its own file and that corner's Liberty.
+
+The port budgets count from the mean clock arrival at the block's registers. The
+block's own constraints take that point from the sign-off command's
+``at_mean_arrival``, which picks the register clock pin nearest the mean arrival once
+the tree is built and gives it to every port delay as ``-reference_pin``. Sign-off
+times each mode and corner in a session of its own with that corner's Liberty alone,
+so ``at_mean_arrival`` picks a pin for each corner. On layout r13 it picks a different
+pin at each corner, the same in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - ``u_engine.u_lanes.tap_bottom_left[1][3]$_DFFE_PP_/CLK``
+     - ``u_engine.u_intra_satd.stage_c_q[8][5]$_DFFE_PP_/CLK``
+     - ``u_engine.u_lanes.g_lane[2].u_lane.tap_q[0][5]$_DFF_P_/CLK``
+   * - ``hclk``
+     - ``u_regs.u_ack_sync.sync_second[2]$_DFF_P_/CLK``
+     - ``u_regs.hrdata[14]$_SDFFE_PP0P_/CLK``
+     - ``u_regs.hrdata[25]$_SDFFE_PP0P_/CLK``
+
+No single register times like all three ``clk`` pins. With one file for each mode and
+one pin for each clock, the ``clk`` port slacks lay up to 2.22 ps from sign-off's
+(run v2), so each corner gets its own file with its own pins.
+
+``make views`` resolves the pins as sign-off does, with ``at_mean_arrival`` in one
+OpenROAD session for each mode and corner. Each session reads the routed block (its
+final netlist, the kit's Liberty of that corner and the SRAM models), then the
+parasitics, then the block's constraints with the tree built. The pin depends on the
+clock arrivals alone, so these sessions read only the clock nets' parasitics, which a
+shorter session for each mode first copies out of the views' SPEF (649 nets on layout
+r13). The six sessions run side by side. ``make views`` then writes each corner's pins
+into the port delays in place of the call. The first line of each file names the
+mode, the corner, the generator and the layout's netlist with its checksum.
+
+The pins belong to one layout. Use the constraints only with the netlist and
+parasitics of the same ``make views``, and take new ones with every new layout.
+
+The kit's clock gate models pass the clock only under a condition on the enables, and
+under it OpenSTA passes no rising edge through a gate whose enable is held at 1, as
+``scan_en`` is in scan shift (the sign-off command's help, section closing). Sign-off
+times the gates without that condition, and ``make views`` and the comparison below
+read a run-time copy of the kit's flop and clock gate Liberty with the condition left
+out of the clock gates' clock arcs. Time the block flat with such a copy too.
+
+``make check-handoff-sdc`` times the routed block at every corner with that corner's
+file and compares each port's worst setup and hold slack with a sign-off run's. In run
+v2 every port figure of both modes at all three corners lay within 0.001 ps of
+sign-off's. The guide to the project's own checks, section Hand-off constraints,
+describes the comparison.
 
 Corners
 -------
@@ -141,7 +204,7 @@ take no hold check on them. The models hold them as a setup arc of ``rst_n`` to
 
 The models describe functional operation, with ``scan_en`` held at 0, and carry no
 power data. Scan shift at the top is timed on the netlist and parasitics, with
-``ciip_top_shift.sdc``.
+``ciip_top_shift_SS.sdc`` and its TT and FF files.
 
 Pins
 ----
@@ -282,11 +345,11 @@ clocks. The ports are ``scan_in[47:0]``, ``scan_out[47:0]`` and ``scan_en``.
    * - Functional
      - 0
      - ``clk`` at 666 ps, ``hclk`` at 2.5 ns
-     - ``ciip_top_func.sdc``
+     - ``ciip_top_func_SS.sdc``, ``_TT``, ``_FF``
    * - Scan shift
      - 1
      - Both at 10 ns from the tester
-     - ``ciip_top_shift.sdc``
+     - ``ciip_top_shift_SS.sdc``, ``_TT``, ``_FF``
 
 The ASAP7 scan flop has only an inverted output, so a chain inverts a pattern when
 its length is odd. In layout r13 chains 0 to 46 hold 361 to 382 flops
@@ -325,9 +388,12 @@ Build the routed layout first (``make final``), then the views and their check:
 
 ``make views`` takes the flow's final results from
 ``build/flow/results/asap7/ciip/base``. Set ``VIEWS_SOURCE`` to take them from
-another folder of results. It writes the abstract, extracts the parasitics, writes
-one model for each corner in a session of its own, and copies the other views. The
-logs are in ``build/views/run``.
+another folder of results and ``VIEWS_DIR`` to write them elsewhere. It writes the
+abstract, extracts the parasitics, writes the constraints, writes one model for each
+corner in a session of its own, and copies the other views. The logs are in
+``build/views/run``. The constraints take about three minutes in sessions side by
+side, which need about 11 GB of memory together. Set ``HANDOFF_JOBS`` to run fewer
+at a time.
 
 ``make check-views`` fails when a view is missing and holds the abstract to the
 rules above: pins against the netlist's ports, signal and supply layers, M7, the

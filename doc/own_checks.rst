@@ -265,3 +265,44 @@ On layout r13 ``make check-views`` passed with the worst arcs 4.04, 3.27 and
 and ``make check-views-fault`` passed. On layout r12, with the port buffers up
 to 48 um from their pins and the tables unclipped, the same check failed on
 the clock-to-output arcs of 239 outputs, by up to 51.6 ps at SS.
+
+Hand-off constraints
+--------------------
+
+``scripts/handoff_sdc.tcl`` compares the port slacks that the stand-alone constraints
+of the hand-off views give with sign-off's. ``make check-handoff-sdc`` reads the views of
+``HANDOFF_VIEWS`` (by default ``build/views``) and the timing that a sign-off run left
+in ``HANDOFF_SIGNOFF_DIR`` (by default ``build/signoff/ciip``, which ``make signoff``
+fills, or the ``--out`` folder of a run with ``--only timing``). For every mode in
+``HANDOFF_MODES`` and corner in ``HANDOFF_CORNERS`` (by default both modes at SS, TT
+and FF) it times the routed block in OpenROAD as sign-off does, with the views'
+netlist and parasitics and that mode and corner's own file, and it compares every
+port's worst setup and hold slack. The six sessions run side by side and take about
+four minutes.
+
+The sign-off run records the worst path to every endpoint, with its slack and start
+point (``timing/MODE/CORNER/sta.tsv``), which its slack check judges. It keeps no
+slack for each port as such. An output is an endpoint, so its figure is its own. An
+input's figure is the worst slack of the endpoints whose worst path starts at it, and
+the check derives the stand-alone side's figures in exactly the same way. An input
+whose paths are never the worst into any endpoint has no setup figure on either side,
+and the check prints how many there are. The check fails when a figure differs by
+more than 1 ps, when a figure is found on one side only, when the sign-off run or the
+views lack a mode and corner, or when a session fails. It prints the reference pins
+of both sides, the worst difference of each mode and corner as
+``FIGURE handoff_port_slack_difference_ps_MODE_CORNER``, each miss, and a last line
+that starts with ``PASS`` or ``FAIL``. For example:
+
+.. code-block:: sh
+
+   make check-handoff-sdc HANDOFF_SIGNOFF_DIR=build/handoff_sdc/signoff
+
+``make check-handoff-sdc-fault`` shows that the comparison fails on a wrong file. It
+links the netlist and parasitics of ``HANDOFF_VIEWS`` into ``build/handoff_sdc_fault``,
+writes a copy of ``ciip_top_func_SS.sdc`` there with the setup output delay of
+``cmd_ready`` moved from 233 to 238 ps, and runs the comparison on the functional mode
+at SS alone. It passes only if the comparison fails and names ``cmd_ready`` setup.
+
+In run v2 on layout r13 ``make check-handoff-sdc`` passed, with every port figure of
+both modes at all three corners within 0.001 ps of sign-off's, and
+``make check-handoff-sdc-fault`` passed.

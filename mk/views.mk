@@ -4,7 +4,7 @@ include tools/views.mk
 
 BUILD ?= build
 FLOW_RESULTS ?= $(BUILD)/flow/results/asap7/ciip/base
-VIEWS_DIR = $(BUILD)/views
+VIEWS_DIR ?= $(BUILD)/views
 VIEWS_RUN = $(VIEWS_DIR)/run
 VIEWS_THREADS = 4
 
@@ -19,6 +19,8 @@ VIEWS_DEF ?= $(VIEWS_SOURCE)/6_final.def
 VIEWS_NETLIST ?= $(VIEWS_SOURCE)/6_final.v
 VIEWS_GDS ?= $(VIEWS_SOURCE)/6_final.gds
 
+include mk/handoff_sdc.mk
+
 # Stop with a message when an input is missing: $(call views_input,FILE)
 views_input = @test -f $(1) || { echo "$@: $(1) is missing, run make final first"; exit 1; }
 
@@ -30,7 +32,7 @@ views_session = $(VIEWS_LAYOUT_SETTINGS) VIEWS_STEP=$(1) VIEWS_OUTPUT_LOAD_FF=$(
 
 .PHONY: views check-views check-views-only check-views-fault
 
-# Abstract, Liberty at SS, TT and FF, netlist, parasitics, constraints and GDS. The parasitics
+# Abstract, Liberty at SS, TT and FF, netlist, parasitics, stand-alone constraints and GDS. The parasitics
 # are extracted in OpenROAD as sign-off extracts them, because timing on the router's own
 # extraction, the flow's SPEF, came out up to 10 ps off sign-off's at SS.
 views:
@@ -42,17 +44,17 @@ views:
 	rm -f $(VIEWS_DIR)/ciip_top*
 	cp $(VIEWS_NETLIST) $(VIEWS_DIR)/ciip_top.v
 	cp $(VIEWS_GDS) $(VIEWS_DIR)/ciip_top.gds
-	cp constraints/ciip_func.sdc $(VIEWS_DIR)/ciip_top_func.sdc
-	cp constraints/ciip_shift.sdc $(VIEWS_DIR)/ciip_top_shift.sdc
 	sed '/^[[:space:]]*set_driving_cell/d' constraints/ciip_func.sdc > $(VIEWS_RUN)/ciip_func_no_driver.sdc
 	$(call views_session,abstract,$(LAYOUT_TOOL))
 	$(call views_session,parasitics,openroad,$(VIEWS_DIR)/ciip_top_SS.spef)
 	cp $(VIEWS_DIR)/ciip_top_SS.spef $(VIEWS_DIR)/ciip_top_TT.spef
 	cp $(VIEWS_DIR)/ciip_top_SS.spef $(VIEWS_DIR)/ciip_top_FF.spef
+	$(call handoff_sdc_write,$(VIEWS_NETLIST),$(VIEWS_DIR)/ciip_top_SS.spef)
 	$(call views_session,SS,$(LAYOUT_TOOL),$(VIEWS_DIR)/ciip_top_SS.spef)
 	$(call views_session,TT,$(LAYOUT_TOOL),$(VIEWS_DIR)/ciip_top_TT.spef)
 	$(call views_session,FF,$(LAYOUT_TOOL),$(VIEWS_DIR)/ciip_top_FF.spef)
 	@grep -h "^write_views:" $(addprefix $(VIEWS_RUN)/,abstract.log parasitics.log SS.log TT.log FF.log)
+	@grep -hE "^handoff_sdc: [a-z]+ (SS|TT|FF): |^PASS handoff_sdc" $(VIEWS_RUN)/handoff_sdc.log
 	@ls -l $(VIEWS_DIR)/ciip_top*
 
 # Views that the check reads, by default those that make views writes

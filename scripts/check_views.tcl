@@ -345,9 +345,9 @@ proc problem {message} {
 
 # Find every view
 set missing {}
-set files {ciip_top.lef ciip_top.gds ciip_top.v ciip_top_func.sdc ciip_top_shift.sdc ciip_top_pins.txt}
+set files {ciip_top.lef ciip_top.gds ciip_top.v ciip_top_pins.txt}
 foreach corner $corners {
-  lappend files ciip_top_$corner.lib ciip_top_$corner.spef
+  lappend files ciip_top_$corner.lib ciip_top_$corner.spef ciip_top_func_$corner.sdc ciip_top_shift_$corner.sdc
 }
 foreach file $files {
   if {![file readable $views/$file] || [file size $views/$file] == 0} {
