@@ -29,7 +29,7 @@ signoff: final
 	signoff run signoff/ciip.toml -j $(SIGNOFF_JOBS) -D flow=$(FLOW_BUILD) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/ciip || status=1; \
 	wait $$side_pid || status=1; \
 	echo "own checks of both releases, release 1.1's build and equivalence ($(SIDE_LOG)):"; \
-	grep -E '^(PASS|FAIL|FIGURE)|^make.*Error|eqcheck.*Verdict' $(SIDE_LOG); \
+	grep -E '^(PASS|FAIL|FIGURE)|^make.*Error|Verdict' $(SIDE_LOG); \
 	$(MAKE) --no-print-directory check-handoff-sdc || status=1; \
 	signoff run signoff/ciip_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/ciip_eco1 || status=1; \
 	$(MAKE) --no-print-directory eco-check-handoff-sdc || status=1; \

@@ -56,7 +56,7 @@ eco-edits: $(ECO_EDITS)
 # List the cells and connections that bring the changed register inputs into the layout
 $(ECO_EDITS): $(ECO_NETLIST) $(FLOW_RESULTS)/6_final.gds $(ECO_POINTS) scripts/eco_cones.py
 	python3 scripts/eco_cones.py --points $(ECO_POINTS) --start-synth $(FLOW_RESULTS)/1_2_yosys.v \
-	  --new-synth $(ECO_NETLIST) --layout $(FLOW_RESULTS)/6_final.v $(addprefix --lef ,$(ECO_LEFS)) --out $@
+	  --new-synth $(ECO_NETLIST) --layout $(FLOW_RESULTS)/6_final.v $(foreach lef,$(ECO_LEFS),--lef '$(lef)') --out $@
 
 $(ECO_BUILD)/hashes/layout: $(ECO_EDITS) FORCE
 	@mkdir -p $(@D)
@@ -76,7 +76,9 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_BUILD)/hashes/layout
 	  CIIP_ECO_REPORT_DIR=$(CURDIR)/$(ECO_REPORTS)/functional_eco CIIP_ECO_HOLD_MARGIN_UM=$(ECO_HOLD_MARGIN_UM) \
 	  $(BACKEND_LAYOUT_SETTINGS))
 
-# Final database, DEF, netlist, parasitics and the merged GDS of the change
+# Final database, DEF, netlist, parasitics and the merged GDS of the change. The target
+# adds to the flow's repair stage of the same name, so make eco runs both ECO stages:
+# the repair on extracted wires of r13 and the functional change on its final layout.
 eco: $(ECO_RESULTS)/6_final.gds
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb

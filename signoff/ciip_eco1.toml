@@ -84,6 +84,10 @@ built = "build/eco/views/ciip_top.lef"
 committed = "views/1.1/ciip_top_*.lib"
 built = "build/eco/views/ciip_top_*.lib"
 
+[[rebuilt]]
+committed = "views/1.1/ciip_top_*_*.sdc"
+built = "build/eco/views/ciip_top_*_*.sdc"
+
 # Bounds of the change, from its edit list: the cones of hrdata[0] and hrdata[16] bring
 # 25 cells with 25 nets, 50 nets of the start layout gain or lose a pin, and the six
 # gates that the new cones replace go with their six output nets
