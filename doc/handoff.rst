@@ -18,6 +18,15 @@ the layout that signed off, and the sign-off command compares them with the ones
 top. The layout, netlist and parasitics are too large to commit, so rebuild them with
 ``make final`` and ``make views``.
 
+These are the views of release 1.0, layout r13. Release 1.1 (layout e1, the
+functional ECO that adds the ``VERSION`` register) has the same views, written by
+``make eco-views`` into ``build/eco/views``. Its abstract, timing models and six
+constraint files are committed in ``views/1.1/`` and compared with rebuilt ones by its
+own sign-off configuration. Its pins, outline and clock tree are those of r13. Its
+abstract's obstructions follow the rerouted wires in the register block, and its models
+were written from the ECO layout's own extraction, so both differ from release 1.0's in
+small amounts. Use the views of the release that you integrate.
+
 .. list-table::
    :header-rows: 1
 

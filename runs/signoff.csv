@@ -15,3 +15,19 @@ ciip,setup_slack_ns,0.015986
 ciip,synth_cells,106863
 ciip,timed_endpoints,74578
 ciip,wire_length_um,833282
+ciip_eco1,bench_block_period_cycles,71.4
+ciip_eco1,bench_cycles,3552
+ciip_eco1,bench_latency_cycles,53
+ciip_eco1,cell_area_um2,17875.3
+ciip_eco1,core_area_um2,45265.7
+ciip_eco1,die_area_um2,46195.3
+ciip_eco1,excepted_endpoints,172
+ciip_eco1,exceptions,14
+ciip_eco1,hold_slack_ns,0.009845
+ciip_eco1,max_delays_ns,0.666
+ciip_eco1,period_ns,0.666
+ciip_eco1,power_mw,99.5325
+ciip_eco1,setup_slack_ns,0.015986
+ciip_eco1,synth_cells,106040
+ciip_eco1,timed_endpoints,74578
+ciip_eco1,wire_length_um,833581
