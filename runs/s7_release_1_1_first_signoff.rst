@@ -3,8 +3,8 @@ Run s7: first whole sign-off of release 1.1
 
 Run s7 is the first whole run of the sign-off command on release 1.1, layout e1
 (the functional ECO of the ``VERSION`` register on layout r13), in the working
-checkout at commit 99eacc7 with the ECO built as ``runs/e1_version_eco.rst``
-describes. It wrote the release's figures to ``runs/signoff.csv``::
+checkout whose changes became commits 6616a97 and 6b5f6d7, with the ECO built as
+``runs/e1_version_eco.rst`` describes. It wrote the release's figures to ``runs/signoff.csv``::
 
   signoff run signoff/ciip_eco1.toml -j 4 --record --out build/signoff/ciip_eco1
 
