@@ -106,3 +106,41 @@ The edit list gives the bounds that ``signoff/ciip_eco1.toml`` holds as goals:
 
 Filler cells are not counted by the sign-off command's frozen check. The
 change removes 93 filler cells and adds 31.
+
+Checks of release 1.1
+---------------------
+
+Release 1.1 is judged on its own layout, e1, with the same limits as release
+1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - Reads
+   * - Sign-off command, every check
+     - ``signoff run signoff/ciip_eco1.toml``
+     - The patched RTL and bench, the patched synthesis, e1's DEF and GDS,
+       r13's final DEF as the frozen start
+   * - Own checks (SLVT share, clock figures, scan shift, four-state reset,
+       views)
+     - ``make eco-own-checks``
+     - e1's final DEF, parasitics and netlist, the patched RTL, the views in
+       ``build/eco/views``
+   * - Equivalence with the patched RTL
+     - ``make eco-equivalence``
+     - e1's final netlist, with the middle netlists of the patched synthesis as
+       hints
+   * - Stand-alone constraints against the sign-off run
+     - ``make eco-check-handoff-sdc``
+     - The views in ``build/eco/views`` and ``build/signoff/ciip_eco1``
+   * - Bench on the patched copy, and its wrong-minor run
+     - ``make eco-sim``, ``make eco-sim-four-state``, ``make eco-sim-fault``
+     - ``build/eco/source``
+
+``make signoff`` runs all but the bench targets, which the sign-off command's
+bench and fault checks cover, after the same checks of release 1.0 on r13.
+``make ci`` runs the design and bench checks of ``signoff/ciip_eco1.toml`` and
+``make eco-sim-fault``. The scan chains of e1 are those of r13: the change
+moves only ``D`` of two scan flops, so every chain keeps its order.
