@@ -33,3 +33,4 @@ s6,148cfe9,release run of the sign-off command on r13 from a clean clone of 2a2b
 e1,148cfe9 with the VERSION patch,functional ECO of the VERSION register on r13,eco,15.2,0,9.8 (FF),,0,123673,,240.3 x 192.24,,e1_version_eco.rst
 s7,148cfe9 with the VERSION patch,whole sign-off of e1 in the working checkout of the ECO commit 6b5f6d7,signoff,16.0,0,9.8,,0,123673,17875.3,240.3 x 192.24,,s7_release_1_1_first_signoff.rst
 s8,148cfe9,whole sign-off of r13 with the release bars from a clean clone of 5a0968c,signoff,16.0,0,9.8,,0,123654,17873.6,240.3 x 192.24,,s8_release_1_0_signoff.rst
+s9,148cfe9 with the VERSION patch,whole sign-off of e1 with the release bars from a clean clone of 5a0968c,signoff,16.0,0,9.8,,0,123673,17875.3,240.3 x 192.24,,s9_release_1_1_release_run.rst
