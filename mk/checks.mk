@@ -13,6 +13,7 @@ CLOCK_PARASITICS ?= $(FLOW_RESULTS)/6_final.spef
 SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 XPROP_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
 XPROP_RTL ?= $(sort $(wildcard rtl/*.sv))
+CLOCK_SDC ?= constraints/ciip_func.sdc
 
 # Cell models of the kit where they lie, and the project's own macro and clock gate models
 CELL_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -47,7 +48,7 @@ clock-figures:
 	$(call require,$(CLOCK_LAYOUT),the flow's final DEF)
 	@test "$(CLOCK_PARASITICS)" = placement || test -f $(CLOCK_PARASITICS) || \
 	  { echo "$@: $(CLOCK_PARASITICS) is missing (the flow's extracted SPEF)"; echo "FAIL $@: no input"; exit 1; }
-	CLOCK_DEF=$(CLOCK_LAYOUT) CLOCK_SPEF=$(CLOCK_PARASITICS) openroad -exit -no_init -threads 1 scripts/clock_figures.tcl
+	CLOCK_DEF=$(CLOCK_LAYOUT) CLOCK_SPEF=$(CLOCK_PARASITICS) CLOCK_SDC=$(CLOCK_SDC) openroad -exit -no_init -threads 1 scripts/clock_figures.tcl
 
 # Scan shift through every chain of the stitched netlist
 scan-sim:

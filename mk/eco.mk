@@ -10,15 +10,20 @@ ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 # Copy rtl/ and tb/ under the build folder and apply the patches. A file of the copy is
 # replaced only when its content changes, so later stages see no new dates without cause.
 # Each call patches in a scratch folder of its own, so that calls side by side don't collide.
-eco-source:
-	@mkdir -p $(ECO_SOURCE)
-	@scratch=$$(mktemp -d $(CURDIR)/$(ECO_BUILD)/source.XXXXXX) && \
+# $(call patched-copy,FOLDER,PATCHES)
+define patched-copy
+	@mkdir -p $(1)
+	@scratch=$$(mktemp -d $(CURDIR)/$(1).XXXXXX) && \
 	cp -r rtl tb $$scratch/ && \
-	for p in $(ECO_PATCHES); do patch -s -p1 -d $$scratch < $$p || { echo "FAIL eco-source: $$p does not apply"; rm -rf $$scratch; exit 1; }; done && \
+	for p in $(2); do patch -s -p1 -d $$scratch < $$p || { echo "FAIL $@: $$p does not apply"; rm -rf $$scratch; exit 1; }; done && \
 	( cd $$scratch && find . -type f | sort | while read f; do \
-	  mkdir -p $(CURDIR)/$(ECO_SOURCE)/$$(dirname $$f); cmp -s $$f $(CURDIR)/$(ECO_SOURCE)/$$f || { cp $$f $(CURDIR)/$(ECO_SOURCE)/$$f; echo "eco-source: $$f"; }; done ) && \
-	( cd $(ECO_SOURCE) && find . -type f | sort | while read f; do test -f $$scratch/$$f || { rm $$f; echo "eco-source: removed $$f"; }; done ) && \
+	  mkdir -p $(CURDIR)/$(1)/$$(dirname $$f); cmp -s $$f $(CURDIR)/$(1)/$$f || { cp $$f $(CURDIR)/$(1)/$$f; echo "$@: $$f"; }; done ) && \
+	( cd $(1) && find . -type f | sort | while read f; do test -f $$scratch/$$f || { rm $$f; echo "$@: removed $$f"; }; done ) && \
 	rm -rf $$scratch
+endef
+
+eco-source:
+	$(call patched-copy,$(ECO_SOURCE),$(ECO_PATCHES))
 
 # Patched RTL, synthesized with the release's script and constraints
 ECO_SYNTH = $(ECO_BUILD)/synth

@@ -7,10 +7,15 @@ FLOW_HASHES = $(FLOW_BUILD)/hashes
 SYNTH_NETLIST = $(FLOW_BUILD)/synth/ciip_top.v
 RTL_FILES = $(sort $(wildcard rtl/*.sv))
 FLOW_CONSTRAINTS = constraints/ciip_flow.sdc constraints/ciip_func.sdc
+# The constraints that synthesis and the layout read, and the layout's settings files. A
+# speed grade builds in a folder of its own with these given on make's command line;
+# the defaults are release 1.0's.
+FLOW_SYNTH_SDC = constraints/ciip_flow.sdc
+LAYOUT_SETTINGS_FILES = flow/config.mk
 FLOORPLAN_HOOKS = flow/floorplan_start.tcl flow/outline.tcl flow/footprint.tcl flow/scan_swap.tcl \
   flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pins.tcl flow/layer_rc.tcl
 PLACE_HOOKS = flow/place_repair.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/post_global_place.tcl
-FLOW_SETTINGS = flow/config.mk $(FLOORPLAN_HOOKS) $(FLOW_CONSTRAINTS)
+FLOW_SETTINGS = $(LAYOUT_SETTINGS_FILES) $(FLOORPLAN_HOOKS) $(FLOW_CONSTRAINTS)
 PLACE_SETTINGS = $(FLOW_SETTINGS) $(PLACE_HOOKS)
 
 .PHONY: synth floorplan place check-floorplan early FORCE
@@ -37,13 +42,13 @@ synth: $(FLOW_RESULTS)/1_synth.odb
 
 $(SYNTH_NETLIST): $(FLOW_HASHES)/synth
 	@mkdir -p $(@D)
-	$(call synthesize,$@,constraints/ciip_flow.sdc,$(RTL_FILES)) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
+	$(call synthesize,$@,$(FLOW_SYNTH_SDC),$(RTL_FILES)) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
 	@grep -E "FLOW-040|^cells|^registers|^area|worst slack" $(@D)/synth.log
 
 $(FLOW_RESULTS)/1_synth.odb: $(SYNTH_NETLIST)
 	@mkdir -p $(@D)
 	cp $(SYNTH_NETLIST) $(@D)/1_2_yosys.v
-	cp constraints/ciip_flow.sdc $(@D)/1_2_yosys.sdc
+	cp $(FLOW_SYNTH_SDC) $(@D)/1_2_yosys.sdc
 	$(call layout,do-1_synth)
 
 # Outline, keep-out, scan flops, macros, taps, power grid and ports

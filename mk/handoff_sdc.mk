@@ -6,7 +6,7 @@ HANDOFF_THREADS = 1
 HANDOFF_JOBS ?= 6
 
 # Write the constraints of every mode and corner into VIEWS_DIR: $(call handoff_sdc_write,NETLIST,SPEF)
-handoff_sdc_write = HANDOFF_TASK=write HANDOFF_WORK=$(VIEWS_RUN)/handoff_sdc HANDOFF_NETLIST=$(1) HANDOFF_SPEF=$(2) \
+handoff_sdc_write = HANDOFF_TASK=write HANDOFF_SDC_PREFIX=$(VIEWS_SDC_PREFIX) HANDOFF_WORK=$(VIEWS_RUN)/handoff_sdc HANDOFF_NETLIST=$(1) HANDOFF_SPEF=$(2) \
   HANDOFF_OUTPUT=$(VIEWS_DIR) HANDOFF_JOBS=$(HANDOFF_JOBS) openroad -exit -no_init -threads $(HANDOFF_THREADS) scripts/handoff_sdc.tcl \
   > $(VIEWS_RUN)/handoff_sdc.log 2>&1 || { grep -E "^(handoff_sdc|FAIL)" $(VIEWS_RUN)/handoff_sdc.log; exit 1; }
 

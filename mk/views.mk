@@ -19,6 +19,10 @@ VIEWS_DEF ?= $(VIEWS_SOURCE)/6_final.def
 VIEWS_NETLIST ?= $(VIEWS_SOURCE)/6_final.v
 VIEWS_GDS ?= $(VIEWS_SOURCE)/6_final.gds
 
+# Constraints of the views: each mode's are PREFIX MODE.sdc, release 1.0's by default
+VIEWS_SDC_PREFIX ?= constraints/ciip_
+VIEWS_FUNC_SDC ?= $(VIEWS_SDC_PREFIX)func.sdc
+
 include mk/handoff_sdc.mk
 
 # Stop with a message when an input is missing: $(call views_input,FILE)
@@ -44,7 +48,7 @@ views:
 	rm -f $(VIEWS_DIR)/ciip_top*
 	cp $(VIEWS_NETLIST) $(VIEWS_DIR)/ciip_top.v
 	cp $(VIEWS_GDS) $(VIEWS_DIR)/ciip_top.gds
-	sed '/^[[:space:]]*set_driving_cell/d' constraints/ciip_func.sdc > $(VIEWS_RUN)/ciip_func_no_driver.sdc
+	sed '/^[[:space:]]*set_driving_cell/d' $(VIEWS_FUNC_SDC) > $(VIEWS_RUN)/ciip_func_no_driver.sdc
 	$(call views_session,abstract,$(LAYOUT_TOOL))
 	$(call views_session,parasitics,openroad,$(VIEWS_DIR)/ciip_top_SS.spef)
 	cp $(VIEWS_DIR)/ciip_top_SS.spef $(VIEWS_DIR)/ciip_top_TT.spef
@@ -67,7 +71,7 @@ check-views: views
 
 # The same check on views already built
 check-views-only:
-	VIEWS_DIR=$(CHECK_VIEWS) CHECK_DIR=$(CHECK_DIR) sta -exit -no_init -threads $(VIEWS_THREADS) scripts/check_views.tcl
+	VIEWS_DIR=$(CHECK_VIEWS) CHECK_DIR=$(CHECK_DIR) VIEWS_FUNC_SDC=$(VIEWS_FUNC_SDC) sta -exit -no_init -threads $(VIEWS_THREADS) scripts/check_views.tcl
 
 # Copy of the views with one model arc moved by 6 ps
 FAULT_VIEWS ?= $(BUILD)/views_fault

@@ -377,6 +377,9 @@ require_env {HANDOFF_WORK FLOW_HOME}
 set started [clock seconds]
 set work $::env(HANDOFF_WORK)
 set platform $::env(FLOW_HOME)/platforms/asap7
+# Each mode's constraints are PREFIX MODE.sdc: release 1.0's by default, a speed grade's
+# when HANDOFF_SDC_PREFIX names them
+set sdc_prefix [expr {[info exists ::env(HANDOFF_SDC_PREFIX)] && $::env(HANDOFF_SDC_PREFIX) ne "" ? $::env(HANDOFF_SDC_PREFIX) : "constraints/ciip_"}]
 if {[info exists ::env(HANDOFF_MODES)] && $::env(HANDOFF_MODES) ne ""} {
   set modes $::env(HANDOFF_MODES)
 }
@@ -401,7 +404,7 @@ if {$task eq "write"} {
   set jobs {}
   foreach mode $modes {
     lappend jobs clocks_$mode [list HANDOFF_SESSION clocks HANDOFF_CORNER SS \
-      HANDOFF_SDC constraints/ciip_$mode.sdc HANDOFF_SPEF $::env(HANDOFF_SPEF) \
+      HANDOFF_SDC ${sdc_prefix}$mode.sdc HANDOFF_SPEF $::env(HANDOFF_SPEF) \
       HANDOFF_CLOCK_SPEF $work/clock_nets_$mode.spef]
   }
   run_sessions $jobs $common $work
@@ -411,13 +414,13 @@ if {$task eq "write"} {
   foreach mode $modes {
     foreach corner $corners {
       lappend jobs resolve_${mode}_$corner [list HANDOFF_SESSION resolve HANDOFF_CORNER $corner \
-        HANDOFF_SDC constraints/ciip_$mode.sdc HANDOFF_SPEF $work/clock_nets_$mode.spef]
+        HANDOFF_SDC ${sdc_prefix}$mode.sdc HANDOFF_SPEF $work/clock_nets_$mode.spef]
     }
   }
   set resolved [run_sessions $jobs $common $work]
 
   foreach mode $modes {
-    set source constraints/ciip_$mode.sdc
+    set source ${sdc_prefix}$mode.sdc
     set channel [open $source]
     set text [read $channel]
     close $channel
