@@ -17,4 +17,5 @@ include mk/checks.mk
 include mk/views.mk
 include mk/eco.mk
 include mk/eco_bench.mk
+include mk/grade.mk
 include mk/ci.mk

@@ -11,28 +11,44 @@ SIGNOFF_ARGS ?=
 signoff-function:
 	signoff run signoff/ciip.toml -j $(SIGNOFF_JOBS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function
 
-# Rebuild release 1.0 to GDS and its views, then run every check of the sign-off command on
-# it while the project's own checks, the change of release 1.1 with its views, own checks
-# and equivalence run beside it, and then every check of the sign-off command on release
-# 1.1. The views come first, since the sign-off run compares them with the committed ones.
-# Each verdict is kept, so that the later steps still run after a failure.
-SIDE_LOG = $(BUILD)/signoff/side_checks.log
-
-signoff: final
+# Sign-off of one release: its layout and views first, since the sign-off run compares
+# them with the committed ones, then every check of the sign-off command while the
+# project's own checks (and, for a release built on another, its equivalence) run beside
+# it, then its stand-alone constraints against the run. Each verdict is kept, so that the
+# later steps still run after a failure.
+# $(call release_signoff,NAME,VIEWS TARGET,SIDE TARGETS,CONFIGURATION,HANDOFF TARGET)
+define release_signoff
 	@mkdir -p $(BUILD)/signoff
-	@status=0; $(MAKE) --no-print-directory views || status=1; \
-	{ $(MAKE) --no-print-directory -k own-checks-on-views; side=$$?; \
-	  $(MAKE) --no-print-directory eco-views && \
-	  $(MAKE) --no-print-directory -k own-checks-on-views $(ECO_LAYOUT_VARIABLES) || side=1; \
-	  $(MAKE) --no-print-directory eco-equivalence || side=1; \
-	  exit $$side; } > $(SIDE_LOG) 2>&1 & side_pid=$$!; \
-	signoff run signoff/ciip.toml -j $(SIGNOFF_JOBS) -D flow=$(FLOW_BUILD) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/ciip || status=1; \
+	@status=0; $(MAKE) --no-print-directory $(2) || status=1; \
+	{ side=0; for target in $(3); do $(MAKE) --no-print-directory -k $$target || side=1; done; \
+	  exit $$side; } > $(BUILD)/signoff/$(1)_side_checks.log 2>&1 & side_pid=$$!; \
+	signoff run $(4) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(1) || status=1; \
 	wait $$side_pid || status=1; \
-	echo "own checks of both releases, release 1.1's build and equivalence ($(SIDE_LOG)):"; \
-	grep -E '^(PASS|FAIL|FIGURE)|^make.*Error|Verdict' $(SIDE_LOG); \
-	$(MAKE) --no-print-directory check-handoff-sdc || status=1; \
-	signoff run signoff/ciip_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/ciip_eco1 || status=1; \
-	$(MAKE) --no-print-directory eco-check-handoff-sdc || status=1; \
+	echo "own checks of $(1) ($(BUILD)/signoff/$(1)_side_checks.log):"; \
+	grep -E '^(PASS|FAIL|FIGURE)|^make.*Error|Verdict' $(BUILD)/signoff/$(1)_side_checks.log; \
+	$(MAKE) --no-print-directory $(5) || status=1; \
+	exit $$status
+endef
+
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2
+
+# Release 1.0: layout r13
+signoff-1.0: final
+	$(call release_signoff,ciip,views,own-checks-on-views,signoff/ciip.toml,check-handoff-sdc)
+
+# Release 1.1: the functional ECO on r13, layout e1
+signoff-1.1: eco
+	$(call release_signoff,ciip_eco1,eco-views,eco-own-checks-on-views eco-equivalence,signoff/ciip_eco1.toml,eco-check-handoff-sdc)
+
+# Release 1.2: the 1.6 GHz speed grade, layout g1
+signoff-1.2: grade
+	$(call release_signoff,ciip_1g6,grade-views,grade-own-checks-on-views grade-equivalence,signoff/ciip_1g6.toml,grade-check-handoff-sdc)
+
+# The three releases one after another, each with its own checks. One release takes about
+# 100 minutes here, most of it in the sign-off run; the whole target about five hours.
+signoff:
+	@status=0; \
+	for release in 1.0 1.1 1.2; do $(MAKE) --no-print-directory signoff-$$release || status=1; done; \
 	exit $$status
 
 # Design and bench checks of release 1.1 on the patched RTL

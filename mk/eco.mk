@@ -96,7 +96,7 @@ ECO_LAYOUT_VARIABLES = FLOW_RESULTS=$(ECO_RESULTS) CHECKS_BUILD=$(ECO_BUILD)/che
   VIEWS_SOURCE=$(ECO_RESULTS) VIEWS_DIR=$(ECO_VIEWS) XPROP_RTL="$(ECO_RTL_FILES)" \
   XPROP_NETLIST=$(ECO_RESULTS)/6_final.v
 
-.PHONY: eco-views eco-own-checks eco-equivalence eco-check-handoff-sdc
+.PHONY: eco-views eco-own-checks eco-own-checks-on-views eco-equivalence eco-check-handoff-sdc
 
 eco-views: $(ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory views $(ECO_LAYOUT_VARIABLES)
@@ -105,6 +105,9 @@ eco-views: $(ECO_RESULTS)/6_final.gds
 # the patched RTL and on the final netlist of the change
 eco-own-checks: $(ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory -k own-checks $(ECO_LAYOUT_VARIABLES)
+
+eco-own-checks-on-views: eco-source
+	$(MAKE) --no-print-directory -k own-checks-on-views $(ECO_LAYOUT_VARIABLES)
 
 # The final netlist of the change against the patched RTL. The search takes its hints from
 # the synthesis of the patched copy: with release 1.0's, whose middle netlists lack the

@@ -1,0 +1,104 @@
+{
+  "top": "ciip_top",
+  "files": [
+    "build/g6/source/rtl/ciip_blend.sv",
+    "build/g6/source/rtl/ciip_clock_gate.sv",
+    "build/g6/source/rtl/ciip_cmd_queue.sv",
+    "build/g6/source/rtl/ciip_core_config.sv",
+    "build/g6/source/rtl/ciip_engine.sv",
+    "build/g6/source/rtl/ciip_geometry.sv",
+    "build/g6/source/rtl/ciip_inter_writer.sv",
+    "build/g6/source/rtl/ciip_lane.sv",
+    "build/g6/source/rtl/ciip_lanes.sv",
+    "build/g6/source/rtl/ciip_line_capture.sv",
+    "build/g6/source/rtl/ciip_nbr_writer.sv",
+    "build/g6/source/rtl/ciip_output.sv",
+    "build/g6/source/rtl/ciip_projection.sv",
+    "build/g6/source/rtl/ciip_reference_loader.sv",
+    "build/g6/source/rtl/ciip_regs.sv",
+    "build/g6/source/rtl/ciip_reset_sync.sv",
+    "build/g6/source/rtl/ciip_satd.sv",
+    "build/g6/source/rtl/ciip_scheduler.sv",
+    "build/g6/source/rtl/ciip_sram_256x128.sv",
+    "build/g6/source/rtl/ciip_sram_256x64.sv",
+    "build/g6/source/rtl/ciip_sram_64x256.sv",
+    "build/g6/source/rtl/ciip_sync.sv",
+    "build/g6/source/rtl/ciip_tap_crossbar.sv",
+    "build/g6/source/rtl/ciip_weight.sv",
+    "build/g6/source/rtl/ciip_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.625,
+      "target_ns": 0.625
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "ciip_tb",
+    "files": [
+      "build/g6/source/tb/tb_stream_source.sv",
+      "build/g6/source/tb/tb_prediction_sink.sv",
+      "build/g6/source/tb/tb_port_checker.sv",
+      "build/g6/source/tb/tb_ahb_manager.sv",
+      "build/g6/source/tb/ciip_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random_a",
+      "+test=random_b",
+      "+test=intra",
+      "+test=weights",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=backpressure",
+      "+test=late_lines",
+      "+test=registers"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ciip_model.c",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/ciip_1g6.mk",
+    "sdc": [
+      "constraints/ciip_1g6_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
