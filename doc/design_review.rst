@@ -244,3 +244,71 @@ changed the RTL or the layout. Both are closed in release 1.1.
      - Low
      - Each has its row, with the figures of its record.
      - ``runs/runs.csv``
+
+Review of the 1.6 GHz speed grade plan
+--------------------------------------
+
+The plan for the 1.6 GHz speed grade (the architecture's section Speed grade of
+1.6 GHz) was reviewed against the requirements before its layout was made. The
+table gives its findings G1 to G5 and their cover in release 1.2. How the
+grade was then built is in ``runs/a1_r13_at_625.rst`` and
+``runs/g1_grade_slvt_on_e1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The reconstruction loop ties the block period to the latency one for
+       one (53 and 71.4 cycles at r13), so an RTL change that adds a cycle
+       between the command and the first blended sample takes the period
+       past 72.
+     - High
+     - An RTL change may only move logic between existing stages or add a
+       stage off that path; the bench on any patched copy must still measure
+       at most 56 and 72 cycles. The grade needed no RTL change.
+     - The grade's bench figures ``bench_latency_cycles`` and
+       ``bench_block_period_cycles`` under its goals
+       (``signoff/ciip_1g6.toml``)
+   * - G2
+     - The M8 and M9 straps are the block's supply pins and M7 holds only their
+       via pads under the chip's routes; a grid change there breaks the
+       drop-in fit.
+     - High
+     - The grid from M7 up is r13's and the grade's frozen table keeps it, with
+       the pins, pin order and outline. The grade keeps the whole grid of
+       release 1.1.
+     - The grade's ``frozen`` check against r13's final DEF (layers M7, M8,
+       M9, V6, V7, V8)
+   * - G3
+     - r13 has 106,863 synthesized cells against the 110,000 that sign-off fits
+       on these machines; a synthesis at 625 ps would use the headroom and
+       raise utilization in the fixed die.
+     - High
+     - r13 was timed at 625 ps first; synthesis is tightened only where it
+       pays. The trial at 625 ps gave 110,119 cells and was not needed, so the
+       grade keeps release 1.1's synthesis.
+     - Runs a1 and t1; the grade's sign-off ``size`` check; the utilization in
+       run g1
+   * - G4
+     - The SLVT share was not derived from the drop margin.
+     - Low
+     - The plan derives it from r13's power at TT (1.44 mW of leakage in
+       99.5 mW): the drop is estimated near 2.6% at 20% SLVT. The grade uses
+       10.44%.
+     - The grade's sign-off ``power`` and ``ir`` checks
+   * - G5
+     - The timing gap was misstated; the plan spent SLVT first on paths that
+       were thought to be SLVT already.
+     - Medium
+     - The plan sizes the gap both ways and chooses levers per class from the
+       analysis of r13 at 625 ps. That analysis found -25.05 ps with r13's
+       cells and -66.6 ps in LVT, but 55 of the 65 worst paths with no SLVT
+       cell, so SLVT on those paths closed every class.
+     - Run a1; the grade's placed-and-routed slack at SS (runs g1 and the
+       grade's whole sign-off)
