@@ -81,7 +81,7 @@ Figures
      - the same
    * - SLVT cells
      - 4,750, 3.84%
-     - 12,914 with the 25 of the change, 10.44%
+     - 12,914, 10.44% (4,750 of e1 and 8,164 swapped here)
      - ``make slvt-share`` on g1
    * - Cells, and utilization of the core
      - 123,673, 65%
