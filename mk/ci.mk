@@ -5,7 +5,7 @@ SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 # Extra options of the whole run, such as --record to renew runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: ci signoff-function signoff eco-function
+.PHONY: ci signoff-function signoff eco-function grade-function
 
 # Bench, coverage, mutants, design description and locked limits on the RTL
 signoff-function:
@@ -55,9 +55,14 @@ signoff:
 eco-function: eco-source
 	signoff run signoff/ciip_eco1.toml -j $(SIGNOFF_JOBS) --only design,bench --out $(BUILD)/signoff/eco_function
 
+# Design and bench checks of release 1.2 on its RTL copy, with the bench at 625 ps
+grade-function: grade-source
+	signoff run signoff/ciip_1g6.toml -j $(SIGNOFF_JOBS) --only design,bench --out $(BUILD)/signoff/grade_function
+
 # The test command: model and vectors, sign-off's function checks, release 1.1's design and
-# bench checks on the patched RTL with its wrong-minor run, the flow at full size through
-# detailed routing and its check, the floorplan and scan targets, sign-off's early checks on
-# the placed design, and the equivalence of the last netlist with the RTL
-ci: model-test check-cases signoff-function eco-function eco-sim-fault flow-ci check-floorplan early equivalence
+# bench checks on the patched RTL with its wrong-minor run, release 1.2's design and bench
+# checks at 625 ps, the flow at full size through detailed routing and its check, the
+# floorplan and scan targets, sign-off's early checks on the placed design, and the
+# equivalence of the last netlist with the RTL
+ci: model-test check-cases signoff-function eco-function grade-function eco-sim-fault flow-ci check-floorplan early equivalence
 	@echo "ci: all steps passed"
