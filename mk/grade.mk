@@ -114,3 +114,11 @@ grade-classes:
 	  CLASSES_OUT=$(CLASSES_DIR)/classes.tsv $(LAYOUT_TOOL) -exit -no_init -threads 4 scripts/path_classes.tcl \
 	  > $(CLASSES_DIR)/classes.log 2>&1 || { tail -5 $(CLASSES_DIR)/classes.log; exit 1; }
 	@grep -E "^classes: [0-9]+ classes|^wns|^tns" $(CLASSES_DIR)/classes.log
+
+# Draw the grade's routed layout with its SLVT cells highlighted, for the documents
+.PHONY: grade-image
+grade-image: $(GRADE_RESULTS)/6_final.gds
+	@mkdir -p $(GRADE_BUILD)/image
+	LAYOUT_DEF=$(GRADE_RESULTS)/6_final.def LAYOUT_IMAGE=$(GRADE_BUILD)/image/routed.png LAYOUT_ROUTED=1 LAYOUT_SLVT=1 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 scripts/layout_image.tcl
+	magick $(GRADE_BUILD)/image/routed.png -resize 640x -colors 16 PNG8:doc/ciip_1g6_routed.png

@@ -1,6 +1,8 @@
 # Layout picture
 #
 # LAYOUT_DEF=... LAYOUT_IMAGE=... QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl
+# LAYOUT_ROUTED=1 draws a routed layout, LAYOUT_CONGESTION=1 the estimated congestion, and
+# LAYOUT_SLVT=1 highlights the SLVT cells.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 
@@ -48,6 +50,17 @@ proc draw_layout {} {
   if {[info exists ::env(LAYOUT_CONGESTION)]} {
     gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
     gui::set_heatmap RUDY ShowLegend 1
+  }
+  # Highlight the SLVT cells when asked for
+  if {[info exists ::env(LAYOUT_SLVT)]} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]] && ![string match FILLER* [[$inst getMaster] getName]]} {
+        gui::highlight_inst [$inst getName] 3
+        incr count
+      }
+    }
+    puts "image: $count SLVT cells highlighted"
   }
   gui::fit
   save_image -width 1600 $::env(LAYOUT_IMAGE)
