@@ -27,6 +27,16 @@ abstract's obstructions follow the rerouted wires in the register block, and its
 were written from the ECO layout's own extraction, so both differ from release 1.0's in
 small amounts. Use the views of the release that you integrate.
 
+Release 1.2, the 1.6 GHz speed grade (layout g1), is release 1.1's layout with the
+cells of the paths that missed setup at 625 ps in SLVT. ``make grade-views`` writes its
+views into ``build/g6/views``, and its abstract, timing models and six constraint files
+(with the 625 ps clock) are committed in ``views/1.2/`` and compared with rebuilt ones
+by its sign-off configuration. Its abstract is byte for byte release 1.1's, since a
+change of flavor moves no pin, obstruction or wire, so both grades fill one array
+position with one abstract and one chip grid. Its timing models and constraints are its
+own. Its clock tree is release 1.1's, so the clock figures below hold for all three
+releases.
+
 .. list-table::
    :header-rows: 1
 
