@@ -46,6 +46,13 @@ missing file. For example, you can check a placed design before routing:
    make clock-figures CLOCK_PARASITICS=placement \
      CLOCK_LAYOUT=build/flow/results/asap7/ciip/base/3_place.def
 
+Each release runs the same checks on its own layout: ``make eco-own-checks``
+on release 1.1's layout e1, with the four-state run on its patched RTL and
+final netlist, and ``make grade-own-checks`` on release 1.2's layout g1, with
+the four-state run on the grade's RTL copy and final netlist and the clock
+figures read with the grade's constraints (``CLOCK_SDC``). ``make signoff``
+runs each release's checks beside its sign-off run.
+
 Figures and limits
 ------------------
 
