@@ -42,7 +42,7 @@ signoff-1.1: eco
 
 # Release 1.2: the 1.6 GHz speed grade, layout g1
 signoff-1.2: grade
-	$(call release_signoff,ciip_1g6,grade-views,grade-own-checks-on-views grade-equivalence,signoff/ciip_1g6.toml,grade-check-handoff-sdc)
+	$(call release_signoff,ciip_1g6,grade-views,grade-own-checks-on-views grade-check-floorplan grade-equivalence,signoff/ciip_1g6.toml,grade-check-handoff-sdc)
 
 # The three releases one after another, each with its own checks. One release takes about
 # 100 minutes here, most of it in the sign-off run; the whole target about five hours.

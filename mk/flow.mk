@@ -83,3 +83,22 @@ layout-image: place
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 1 scripts/layout_image.tcl
 	magick $(FLOW_BUILD)/placed.png -resize 640x -colors 16 PNG8:doc/ciip_placed.png
 	magick $(FLOW_BUILD)/congestion.png -resize 640x -colors 32 PNG8:$(FLOW_BUILD)/congestion_small.png
+
+# The floorplan check must fail on a routed layout with one wire moved onto M7 inside the
+# keep-out, naming both. FLOORPLAN_FAULT_DEF is any routed DEF, by default the final one.
+FLOORPLAN_FAULT_DEF ?= $(FLOW_RESULTS)/6_final.def
+FLOORPLAN_FAULT_DIR = $(BUILD)/floorplan_fault
+
+.PHONY: check-floorplan-fault
+check-floorplan-fault:
+	@test -f $(FLOORPLAN_FAULT_DEF) || { echo "FAIL $@: $(FLOORPLAN_FAULT_DEF) is missing"; exit 1; }
+	@mkdir -p $(FLOORPLAN_FAULT_DIR)
+	awk '!done && /^ *\+ ROUTED M2 \(/ { print "      + ROUTED M7 ( 220000 170000 ) ( 225000 * )"; done = 1; next } { print }' \
+	  $(FLOORPLAN_FAULT_DEF) > $(FLOORPLAN_FAULT_DIR)/fault.def
+	@test "$$(diff $(FLOORPLAN_FAULT_DEF) $(FLOORPLAN_FAULT_DIR)/fault.def | grep -c '^>')" = 1 || { echo "FAIL $@: no routed M2 line to move"; exit 1; }
+	-CHECK_DEF=$(FLOORPLAN_FAULT_DIR)/fault.def openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl \
+	  > $(FLOORPLAN_FAULT_DIR)/check.log 2>&1
+	@grep -E "^FAIL keep-out .*wire of" $(FLOORPLAN_FAULT_DIR)/check.log || { echo "FAIL $@: the keep-out check did not name the wire"; exit 1; }
+	@grep -E "^FAIL layers .* on M7" $(FLOORPLAN_FAULT_DIR)/check.log || { echo "FAIL $@: the layer check did not name the M7 wire"; exit 1; }
+	@grep -q "^check: FAIL" $(FLOORPLAN_FAULT_DIR)/check.log || { echo "FAIL $@: the check passed"; exit 1; }
+	@echo "PASS $@: the floorplan check fails on a wire moved onto M7 inside the keep-out"

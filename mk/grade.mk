@@ -122,3 +122,9 @@ grade-image: $(GRADE_RESULTS)/6_final.gds
 	LAYOUT_DEF=$(GRADE_RESULTS)/6_final.def LAYOUT_IMAGE=$(GRADE_BUILD)/image/routed.png LAYOUT_ROUTED=1 LAYOUT_SLVT=1 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 scripts/layout_image.tcl
 	magick $(GRADE_BUILD)/image/routed.png -resize 640x -colors 16 PNG8:doc/ciip_1g6_routed.png
+
+# Floorplan and scan check of the grade's routed layout against release 1.1's synthesis
+.PHONY: grade-check-floorplan
+grade-check-floorplan: $(GRADE_RESULTS)/6_final.gds
+	CHECK_DEF=$(GRADE_RESULTS)/6_final.def CHECK_NETLIST=$(GRADE_RESULTS)/1_2_yosys.v \
+	  openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl

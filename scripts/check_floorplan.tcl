@@ -57,6 +57,55 @@ set kx0 [expr {[$die xMax] - $size}]
 set ky0 [expr {[$die yMax] - $size}]
 set kx1 [$die xMax]
 set ky1 [$die yMax]
+# Whether a routed wire touches a box: each segment between two points of a path, and
+# each via, is tested; the decoder's operation codes are those of OpenDB's dbWireDecoder
+# (0 to 3 start a path, 4 and 5 are points, 6 and 7 vias, 12 ends the wire)
+proc wire_in_box {wire x0 y0 x1 y1} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous {}
+  while {[set op [$decoder next]] != 12} {
+    if {$op <= 3} {
+      set previous {}
+      if {$op == 3 || $op == 1 || $op == 2} {
+        set previous [$decoder getPoint]
+      }
+    } elseif {$op == 4 || $op == 5} {
+      lassign [$decoder getPoint] x y
+      if {$previous eq ""} {
+        set previous [list $x $y]
+      }
+      lassign $previous px py
+      if {min($x, $px) < $x1 && max($x, $px) > $x0 && min($y, $py) < $y1 && max($y, $py) > $y0} {
+        return 1
+      }
+      set previous [list $x $y]
+    } elseif {($op == 6 || $op == 7) && $previous ne ""} {
+      lassign $previous px py
+      if {$px < $x1 && $px > $x0 && $py < $y1 && $py > $y0} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Layers of a routed wire's segments, vias left out
+proc wire_layers {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layers {}
+  while {[set op [$decoder next]] != 12} {
+    if {$op <= 5} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getName] ni $layers} {
+        lappend layers [$layer getName]
+      }
+    }
+  }
+  return $layers
+}
+
 set inside {}
 foreach inst [$block getInsts] {
   if {[overlaps [$inst getBBox] $kx0 $ky0 $kx1 $ky1]} {
@@ -86,13 +135,8 @@ foreach net [$block getNets] {
     }
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[overlaps $shape $kx0 $ky0 $kx1 $ky1]} {
-        lappend inside "wire of [$net getName]"
-        break
-      }
-    }
+  if {$wire ne "NULL" && [wire_in_box $wire $kx0 $ky0 $kx1 $ky1]} {
+    lappend inside "wire of [$net getName]"
   }
 }
 set inside [lsort -unique $inside]
@@ -212,9 +256,9 @@ set high {}
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getName] in {M7 M8 M9 Pad}} {
-        lappend high "[$net getName] on [[$shape getTechLayer] getName]"
+    foreach layer [wire_layers $wire] {
+      if {$layer in {M7 M8 M9 Pad}} {
+        lappend high "[$net getName] on $layer"
         break
       }
     }
