@@ -18,7 +18,8 @@ layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 write_def = ODB_FILE=$(1) DEF_FILE=$(2) $(LAYOUT_TOOL) -exit -no_init -threads $(LAYOUT_THREADS) \
   $(FLOW_HOME)/scripts/write_def.tcl
 
-# Flow steps on the router in another work folder: $(call layout_in,WORK FOLDER,TARGETS)
+# Flow steps on the router in another work folder, with another settings file if given:
+# $(call layout_in,WORK FOLDER,TARGETS[,SETTINGS FILE])
 layout_in = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/$(LAYOUT_CONFIG) WORK_HOME=$(CURDIR)/$(1) \
+  DESIGN_CONFIG=$(CURDIR)/$(or $(3),$(LAYOUT_CONFIG)) WORK_HOME=$(CURDIR)/$(1) \
   OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(LAYOUT_THREADS) $(2)
