@@ -41,6 +41,9 @@ GRADE_LAYOUT = $(GRADE_BUILD)/layout
 GRADE_RESULTS = $(GRADE_LAYOUT)/results/asap7/ciip/base
 GRADE_REPORTS = $(GRADE_LAYOUT)/reports/asap7/ciip/base
 GRADE_START = $(ECO_RESULTS)/6_final.odb
+# The grade's settings are given to its own flow calls alone. A target-specific variable
+# would also reach the stages of r13 and e1 that make builds on the way.
+GRADE_LAYOUT_CONFIG = flow/ciip_1g6.mk
 GRADE_STAGE_FILES = $(GRADE_START) $(ECO_RESULTS)/1_2_yosys.v flow/grade_eco.tcl flow/eco_vt_swap.tcl \
   flow/config.mk flow/ciip_1g6.mk flow/backend.mk $(GRADE_CONSTRAINTS)
 
@@ -53,21 +56,19 @@ $(GRADE_BUILD)/hashes/layout: $(ECO_RESULTS)/6_final.gds FORCE
 
 grade-layout: $(GRADE_RESULTS)/5_route.odb
 
-$(GRADE_RESULTS)/5_route.odb: LAYOUT_CONFIG = flow/ciip_1g6.mk
 $(GRADE_RESULTS)/5_route.odb: $(GRADE_BUILD)/hashes/layout
 	rm -rf $(GRADE_LAYOUT)
 	mkdir -p $(GRADE_RESULTS)
 	cp $(ECO_RESULTS)/1_2_yosys.v $(GRADE_RESULTS)/1_2_yosys.v
 	$(call layout_in,$(GRADE_LAYOUT),run RUN_SCRIPT=$(CURDIR)/flow/grade_eco.tcl RUN_LOG_NAME_STEM=5_5_grade_eco \
-	  CIIP_GRADE_START=$(CURDIR)/$(GRADE_START) $(BACKEND_LAYOUT_SETTINGS))
+	  CIIP_GRADE_START=$(CURDIR)/$(GRADE_START) $(BACKEND_LAYOUT_SETTINGS),$(GRADE_LAYOUT_CONFIG))
 
 # Final database, DEF, netlist, parasitics and the merged GDS of the grade
 grade: $(GRADE_RESULTS)/6_final.gds
 
-$(GRADE_RESULTS)/6_final.gds: LAYOUT_CONFIG = flow/ciip_1g6.mk
 $(GRADE_RESULTS)/6_final.gds: $(GRADE_RESULTS)/5_route.odb
-	$(call layout_in,$(GRADE_LAYOUT),do-finish $(BACKEND_LAYOUT_SETTINGS))
-	$(call layout_in,$(GRADE_LAYOUT),do-gds $(BACKEND_LAYOUT_SETTINGS))
+	$(call layout_in,$(GRADE_LAYOUT),do-finish $(BACKEND_LAYOUT_SETTINGS),$(GRADE_LAYOUT_CONFIG))
+	$(call layout_in,$(GRADE_LAYOUT),do-gds $(BACKEND_LAYOUT_SETTINGS),$(GRADE_LAYOUT_CONFIG))
 
 # Hand-off views, own checks and equivalence of the grade, with its constraints
 GRADE_VIEWS = $(GRADE_BUILD)/views
