@@ -34,3 +34,6 @@ e1,148cfe9 with the VERSION patch,functional ECO of the VERSION register on r13,
 s7,148cfe9 with the VERSION patch,whole sign-off of e1 in the working checkout of the ECO commit 6b5f6d7,signoff,16.0,0,9.8,,0,123673,17875.3,240.3 x 192.24,,s7_release_1_1_first_signoff.rst
 s8,148cfe9,whole sign-off of r13 with the release bars from a clean clone of 5a0968c,signoff,16.0,0,9.8,,0,123654,17873.6,240.3 x 192.24,,s8_release_1_0_signoff.rst
 s9,148cfe9 with the VERSION patch,whole sign-off of e1 with the release bars from a clean clone of 5a0968c,signoff,16.0,0,9.8,,0,123673,17875.3,240.3 x 192.24,,s9_release_1_1_release_run.rst
+a1,148cfe9,r13 timed at 625 ps with the grade's constraints and sign-off's SS parasitics (analysis only),analysis,-25.05,-12169,,,,123654,,240.3 x 192.24,,a1_r13_at_625.rst
+t1,148cfe9 with the VERSION patch,trial synthesis at 625 ps (no layout),synth,,,,,,110119,26429.5,,,t1_trial_synthesis_625.rst
+g1,148cfe9 with the VERSION patch,release 1.2: SLVT swap on e1 at 625 ps (sign-off timing),eco,8.8,0,9.8 (FF),,,123673,,240.3 x 192.24,65,g1_grade_slvt_on_e1.rst
