@@ -37,3 +37,4 @@ s9,148cfe9 with the VERSION patch,whole sign-off of e1 with the release bars fro
 a1,148cfe9,r13 timed at 625 ps with the grade's constraints and sign-off's SS parasitics (analysis only),analysis,-25.05,-12169,,,,123654,,240.3 x 192.24,,a1_r13_at_625.rst
 t1,148cfe9 with the VERSION patch,trial synthesis at 625 ps (no layout),synth,,,,,,110119,26429.5,,,t1_trial_synthesis_625.rst
 g1,148cfe9 with the VERSION patch,release 1.2: SLVT swap on e1 at 625 ps (sign-off timing),eco,8.8,0,9.8 (FF),,,123673,,240.3 x 192.24,65,g1_grade_slvt_on_e1.rst
+s10,148cfe9 with the VERSION patch,whole sign-off of g1 (release 1.2) at 625 ps in the working checkout at 0197329,signoff,8.8,0,9.8,,0,123673,17875.3,240.3 x 192.24,65,s10_release_1_2_signoff.rst
