@@ -10,8 +10,9 @@ stand-alone constraints with the run afterwards::
 
   signoff run signoff/ciip_1g6.toml -j 4 --record --out build/signoff/ciip_1g6
 
-Started at 15:40 and ended at 17:28 (98 minutes, the mutants check last, with
-the rtl check at 88 minutes). Its lines, in the order they ended::
+The target ran from 15:40 to 17:28 UTC; the sign-off run in it took 98 minutes
+(the mutants check ended last, at 5,871 s, and the rtl check at 5,268 s). Its
+lines, in the order they ended::
 
   PASS handoff_sdc: stand-alone constraints written for func, shift at SS, TT, FF in 157 s
   PASS  lock         3 of 3 items passed, 0 s
