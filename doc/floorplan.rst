@@ -470,3 +470,15 @@ The run records in ``runs/`` give the placed and routed timing of each run.
 
 The routed layout r13, drawn by ``make routed-image``: the SRAMs outlined and named,
 the standard cells, and the M9 VDD straps.
+
+The 1.6 GHz speed grade
+-----------------------
+
+Release 1.2 uses this floorplan unchanged: the same die, keep-out, macros, pins, grid,
+clock tree and routes as release 1.1's layout e1, which is r13 with the ``VERSION``
+change. Only cell flavors differ: the flow's swap step gave the cells of the paths that
+missed setup at 625 ps their SLVT twins (``flow/grade_eco.tcl``, run g1), which have the
+same footprints and pins. Its utilization is therefore e1's, 65% of the core in cells and
+macros (66.1% of the core less the keep-out, as the floorplan check reads it), and 10.44%
+of its cells are SLVT against 3.84% in releases 1.0 and 1.1. ``make grade-check-floorplan``
+runs the floorplan and scan check on its routed layout.
