@@ -38,3 +38,4 @@ a1,148cfe9,r13 timed at 625 ps with the grade's constraints and sign-off's SS pa
 t1,148cfe9 with the VERSION patch,trial synthesis at 625 ps (no layout),synth,,,,,,110119,26429.5,,,t1_trial_synthesis_625.rst
 g1,148cfe9 with the VERSION patch,release 1.2: SLVT swap on e1 at 625 ps (sign-off timing),eco,8.8,0,9.8 (FF),,,123673,,240.3 x 192.24,65,g1_grade_slvt_on_e1.rst
 s10,148cfe9 with the VERSION patch,whole sign-off of g1 (release 1.2) at 625 ps in the working checkout at 0197329,signoff,8.8,0,9.8,,0,123673,17875.3,240.3 x 192.24,65,s10_release_1_2_signoff.rst
+s11,148cfe9 with the VERSION patch,whole sign-off of g1 (release 1.2) with the release bars from a clean clone of 142df20,signoff,8.8,0,9.8,,0,123673,17875.3,240.3 x 192.24,65,s11_release_1_2_release_run.rst
