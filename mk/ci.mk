@@ -44,8 +44,9 @@ signoff-1.1: eco
 signoff-1.2: grade
 	$(call release_signoff,ciip_1g6,grade-views,grade-own-checks-on-views grade-check-floorplan grade-equivalence,signoff/ciip_1g6.toml,grade-check-handoff-sdc)
 
-# The three releases one after another, each with its own checks. One release takes about
-# 100 minutes here, most of it in the sign-off run; the whole target about five hours.
+# The three releases one after another, each with its own checks. In runs s12 to s14 the
+# three targets took 83, 68 and 59 minutes, most of it in the sign-off runs, and up to
+# 32 GB of memory each, so they do not run side by side; the whole target took 3 h 31 min.
 signoff:
 	@status=0; \
 	for release in 1.0 1.1 1.2; do $(MAKE) --no-print-directory signoff-$$release || status=1; done; \

@@ -39,3 +39,6 @@ t1,148cfe9 with the VERSION patch,trial synthesis at 625 ps (no layout),synth,,,
 g1,148cfe9 with the VERSION patch,release 1.2: SLVT swap on e1 at 625 ps (sign-off timing),eco,8.8,0,9.8 (FF),,,123673,,240.3 x 192.24,65,g1_grade_slvt_on_e1.rst
 s10,148cfe9 with the VERSION patch,whole sign-off of g1 (release 1.2) at 625 ps in the working checkout at 0197329,signoff,8.8,0,9.8,,0,123673,17875.3,240.3 x 192.24,65,s10_release_1_2_signoff.rst
 s11,148cfe9 with the VERSION patch,whole sign-off of g1 (release 1.2) with the release bars from a clean clone of 142df20,signoff,8.8,0,9.8,,0,123673,17875.3,240.3 x 192.24,65,s11_release_1_2_release_run.rst
+s12,148cfe9,make signoff part 1 of 3: r13 (release 1.0) with the release bars from a clean clone of 129141d,signoff,16.0,0,9.8,,0,123654,17873.6,240.3 x 192.24,65.4,s12_whole_signoff_three_releases.rst
+s13,148cfe9 with the VERSION patch,make signoff part 2 of 3: e1 (release 1.1) with the release bars from a clean clone of 129141d,signoff,16.0,0,9.8,,0,123673,17875.3,240.3 x 192.24,65.4,s12_whole_signoff_three_releases.rst
+s14,148cfe9 with the VERSION patch,make signoff part 3 of 3: g1 (release 1.2) at 625 ps with the release bars from a clean clone of 129141d,signoff,8.8,0,9.8,,0,123673,17875.3,240.3 x 192.24,65.4,s12_whole_signoff_three_releases.rst
