@@ -9,6 +9,9 @@ LAYOUT_CONFIG = flow/config.mk
 # Synthesis, with its inner stages beside the netlist: $(call synthesize,NETLIST,SDC,RTL FILES)
 synthesize = rm -rf $(dir $(1))stages && $(SYNTHESIS_TOOL) tools/synth.tcl netlist $(1) sdc $(2) rtl "$(3)" stages $(dir $(1))stages
 
+# Size and slack lines of a synthesis log: $(call synthesis_summary,LOG)
+synthesis_summary = grep -E "FLOW-040|^cells|^registers|^area|worst slack" $(1)
+
 # Flow steps on the router: $(call layout,TARGETS)
 layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(LAYOUT_CONFIG) WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
