@@ -41,7 +41,7 @@ $(ECO_BUILD)/hashes/synth: eco-source FORCE
 $(ECO_NETLIST): $(ECO_BUILD)/hashes/synth
 	@mkdir -p $(@D)
 	$(call synthesize,$@,constraints/ciip_flow.sdc,$(ECO_RTL_FILES)) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
-	@grep -E "FLOW-040|^cells|^registers|^area|worst slack" $(@D)/synth.log
+	@$(call synthesis_summary,$(@D)/synth.log)
 
 # Layout of the change: the routed layout of release 1.0 with the changed cones copied in
 ECO_FLOW = $(ECO_BUILD)/flow

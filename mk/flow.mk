@@ -43,7 +43,7 @@ synth: $(FLOW_RESULTS)/1_synth.odb
 $(SYNTH_NETLIST): $(FLOW_HASHES)/synth
 	@mkdir -p $(@D)
 	$(call synthesize,$@,$(FLOW_SYNTH_SDC),$(RTL_FILES)) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
-	@grep -E "FLOW-040|^cells|^registers|^area|worst slack" $(@D)/synth.log
+	@$(call synthesis_summary,$(@D)/synth.log)
 
 $(FLOW_RESULTS)/1_synth.odb: $(SYNTH_NETLIST)
 	@mkdir -p $(@D)

@@ -15,12 +15,16 @@ clean-clone run s8), with the SS parasitics that sign-off run s8 extracted
 SRAMs' view. The script groups every endpoint of ``clk`` below zero by unit
 and register (generate indices folded), and gives for the worst path of each
 class its startpoint, how many of its data cells are SLVT, their share of the
-path's cell delay, and the path's slack with those cells back in LVT::
+path's cell delay, and the path's slack with those cells back in LVT.
+``make grade-classes`` runs it with the grade's functional constraints
+(``constraints/ciip_1g6_func.sdc``) and writes the classes to
+``build/g6/analysis/classes.tsv``::
 
-  CLASSES_ODB=build/flow/results/asap7/ciip/base/6_final.odb \
-  CLASSES_SPEF=<s8 sign-off folder>/parasitics/SS.spef \
-  CLASSES_SDC=constraints/ciip_1g6_func.sdc CLASSES_OUT=r13_625.tsv \
-  laypnr -exit -no_init -threads 4 scripts/path_classes.tcl
+  make grade-classes CLASSES_PARASITICS=<s8 sign-off folder>/parasitics/SS.spef
+
+``CLASSES_LAYOUT`` defaults to r13's database,
+``build/flow/results/asap7/ciip/base/6_final.odb``, and
+``CLASSES_PARASITICS`` to the SS parasitics that ``make signoff-1.0`` writes.
 
 The same script with ``constraints/ciip_func.sdc`` (666 ps) read +16.0 ps,
 the figure of sign-off runs s5 and s8, so the set-up matches sign-off's timing.
@@ -244,10 +248,11 @@ Two readings of "in LVT" were made. With only the worst path's own SLVT cells
 back in LVT (column 7), most classes read the same, because **55 of the 65
 worst paths have no SLVT cell at all**: the swap step of r13 stopped at its
 15 ps margin, and these paths then had 16 to 28 ps at 666 ps. With every SLVT
-cell of r13 in LVT, the clock tree's too (``CLASSES_ALL_LVT=1``, 16,968 cells
-with the SLVT fillers), r13 reads **-66.6 ps** over 3,891 endpoints in 91
-classes, the worst being ``u_scheduler.job_magnitude`` from
-``u_projection.last_index`` (6 of its 19 cells SLVT in r13, 30% of its delay).
+cell of r13 in LVT, the clock tree's too (``make grade-classes
+CLASSES_ALL_LVT=1``, 16,968 cells with the SLVT fillers), r13 reads
+**-66.6 ps** over 3,891 endpoints in 91 classes, the worst being
+``u_scheduler.job_magnitude`` from ``u_projection.last_index`` (6 of its 19
+cells SLVT in r13, 30% of its delay).
 
 This confirms the plan's two totals (about -25 ps with r13's SLVT cells, about
 -64 ps in LVT), but not its reading of them: the cells of the worst classes
@@ -259,10 +264,11 @@ What a swap would give
 ----------------------
 
 The flow's swap step (``flow/eco_vt_swap.tcl``) was run on the same database
-in the same session (``CLASSES_SWAP_MARGIN=5 CLASSES_SWAP_ROUNDS=20``), which
-writes nothing back: six rounds gave 5,489 more cells their SLVT twins
-(1,472, 1,237, 1,402, 1,337, 41) and the worst slack went -25.0, -13.6, -7.4,
--3.9, +4.8, **+5.1 ps**, with no endpoint below zero. Every class closed.
+in the same session (``make grade-classes CLASSES_SWAP_MARGIN=5
+CLASSES_SWAP_ROUNDS=20``), which writes nothing back: six rounds gave 5,489
+more cells their SLVT twins (1,472, 1,237, 1,402, 1,337, 41) and the worst
+slack went -25.0, -13.6, -7.4, -3.9, +4.8, **+5.1 ps**, with no endpoint below
+zero. Every class closed.
 
 Levers chosen
 -------------

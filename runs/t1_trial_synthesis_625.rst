@@ -35,11 +35,11 @@ folder; no layout was made from it.
      - 26,429.5
      - missed by 27 ps
 
-From the synthesis log of t1::
-
-  Note: [FLOW-040] 110119 cells, 17990 of them registers, area 26429.5; the clock of 625 ps
-  is missed by 27 ps, by an estimate of the layout (wires, clock tree, buffers at the ports)
-  Note: [FLOW-046] the latest path runs from u_cmd_queue.cmd_ready$_DFF_P_/QN to cmd_ready
+The synthesis log of t1 gives the figures of its row in the table. Synthesis' own
+estimate of the layout counts the wires, the clock tree and the buffers at
+the ports. Its latest path runs from the ``cmd_ready`` register of
+``u_cmd_queue`` to the ``cmd_ready`` output. The log's lines stand in
+``tools/logs/t1_synthesis.txt``.
 
 Reading
 -------
