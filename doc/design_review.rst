@@ -248,11 +248,10 @@ changed the RTL or the layout. Both are closed in release 1.1.
 Review of the 1.6 GHz speed grade plan
 --------------------------------------
 
-The plan for the 1.6 GHz speed grade (the architecture's section Speed grade of
-1.6 GHz) was reviewed against the requirements before its layout was made. The
-table gives its findings G1 to G5 and their cover in release 1.2. How the
-grade was then built is in ``runs/a1_r13_at_625.rst`` and
-``runs/g1_grade_slvt_on_e1.rst``.
+The plan for the 1.6 GHz speed grade (the floorplan and clocking guide, section
+The 1.6 GHz speed grade) was reviewed against the requirements before its
+layout was made. The table gives its findings G1 to G5 and their cover in
+release 1.2. How the grade was then built is in the records of runs a1 and g1.
 
 .. list-table::
    :header-rows: 1

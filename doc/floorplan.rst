@@ -52,7 +52,7 @@ and whole M4 tracks (0.048 um).
 The outline step (``flow/outline.tcl``) computes this from the netlist at every run
 and prints it in the floorplan log. The figures above are from layout r13. The
 outline was frozen with the RTL, and the sign-off limits hold the die to 46,196 um2.
-The plan's estimate was 11,000 um2 of cells and a core near 216 x 173 um. The RTL has
+The estimate before the RTL was 11,000 um2 of cells and a core near 216 x 173 um. The RTL has
 about 47% more cell area than that, which makes each side about 11% longer.
 
 The keep-out is a 24 x 24 um square at the northeast corner of the die, where the

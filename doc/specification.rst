@@ -378,7 +378,7 @@ For each CU the engine runs these phases:
    reorders the tiles to raster beats, and sends them.
 
 The latency from the command to the first prediction beat of an 8x8 CU, with
-its neighbors resident, is 48 cycles in the plan, against the
+its neighbors resident, is planned at 48 cycles, against the
 specification's limit of 56:
 
 .. list-table::

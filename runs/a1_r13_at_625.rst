@@ -254,11 +254,13 @@ CLASSES_ALL_LVT=1``, 16,968 cells with the SLVT fillers), r13 reads
 ``u_scheduler.job_magnitude`` from ``u_projection.last_index`` (6 of its 19
 cells SLVT in r13, 30% of its delay).
 
-This confirms the plan's two totals (about -25 ps with r13's SLVT cells, about
--64 ps in LVT), but not its reading of them: the cells of the worst classes
-are not SLVT already. The 41 ps between the two totals is what r13's 4,750
-swapped cells (the clock tree among them) bought; the classes that limit at
-625 ps are ones that the swap never reached.
+This confirms both sizes of the gap that the grade's plan gave (the design
+review, section Review of the 1.6 GHz speed grade plan, finding G5), about
+-25 ps with r13's SLVT cells and about -64 ps in LVT, but not the plan's
+reading of them: the cells of the worst classes are not SLVT already. The
+41 ps between the two totals is what r13's 4,750 swapped cells (the clock
+tree among them) bought; the classes that limit at 625 ps are ones that the
+swap never reached.
 
 What a swap would give
 ----------------------
@@ -274,7 +276,9 @@ Levers chosen
 -------------
 
 Every class below zero closes with SLVT on its own paths, at about 8% of the
-cells, inside the plan's 20%, and a swap changes no wire. So:
+cells, inside the 20% at which the design review estimates the IR drop
+(section Review of the 1.6 GHz speed grade plan, finding G4), and a swap
+changes no wire. So:
 
 1. Synthesis: the release's settings are kept. The trial synthesis at 625 ps
    (run t1) is recorded, but no class needs other cones.

@@ -101,9 +101,10 @@ Figures
      - 53 and 71.4 cycles
 
 Power rose 6.6%, near the clock's 6.6% (666 to 625 ps); leakage rose 5% with
-8,164 more SLVT cells, well under the plan's estimate of about 2 mW for 20%
-SLVT, so the drop rose only 0.15 points, against the plan's estimate of 2.6%
-overall. The release 1.1 column is from run s7 on layout e1.
+8,164 more SLVT cells, well under the estimate of about 2 mW for 20% SLVT
+behind finding G4 of the design review (section Review of the 1.6 GHz speed
+grade plan), so the drop rose only 0.15 points, against the 2.6% overall that
+G4 estimates. The release 1.1 column is from run s7 on layout e1.
 
 Own checks beside it
 --------------------

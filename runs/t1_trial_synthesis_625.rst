@@ -46,12 +46,13 @@ Reading
 
 At 625 ps synthesis added 4,069 cells (3.8%) and 1.4% of area over release
 1.1's synthesis, and its own estimate of the slowest path fell from 696 ps to
-652 ps. The count, 110,119, sits at the 110,000 that the plan gives as what
-sign-off fits on these machines (design review G3), with none of the headroom
-that r13's placement and repair cells (about 17,000 more) would need.
+652 ps. The count, 110,119, sits at the 110,000 cells that sign-off fits on
+these machines (the design review, section Review of the 1.6 GHz speed grade
+plan, finding G3), with none of the headroom that r13's placement and repair
+cells (about 17,000 more) would need.
 
 The analysis of r13 (run a1) found every class below zero at 625 ps closed by
 SLVT on its own paths, with no new cones. So the grade keeps release 1.1's
-synthesized netlist and the release's synthesis settings, as the plan's
-first lever says when a tighter synthesis is not needed, and the trial is
-kept as a record only.
+synthesized netlist and the release's synthesis settings, since finding G3
+tightens synthesis only where it pays, and the trial is kept as a record
+only.
