@@ -17,5 +17,7 @@ include mk/checks.mk
 include mk/views.mk
 include mk/eco.mk
 include mk/eco_bench.mk
+include mk/activity.mk
 include mk/grade.mk
+include mk/lowpower.mk
 include mk/ci.mk

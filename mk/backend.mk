@@ -4,7 +4,8 @@ include tools/backend.mk
 include tools/equivalence.mk
 
 BACKEND_STAGE_FILES = $(LAYOUT_SETTINGS_FILES) flow/backend.mk $(FLOW_CONSTRAINTS)
-CTS_FILES = $(BACKEND_STAGE_FILES) flow/clock_tree.tcl flow/post_cts.tcl tools/backend.mk tools/clock_tree_balance.tcl tools/repair_settings.tcl
+CTS_HOOKS = flow/clock_tree.tcl flow/post_cts.tcl
+CTS_FILES = $(BACKEND_STAGE_FILES) $(CTS_HOOKS) tools/backend.mk tools/clock_tree_balance.tcl tools/repair_settings.tcl
 ROUTE_FILES = $(BACKEND_STAGE_FILES)
 ECO_FILES = $(BACKEND_STAGE_FILES) flow/eco.tcl flow/eco_clock_swap.tcl flow/eco_vt_swap.tcl tools/eco_repair.tcl
 

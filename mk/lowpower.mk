@@ -1,0 +1,93 @@
+# Release 1.3: the low-power grade of release 1.1 at 1.5 GHz, in a build folder of its own
+#
+# The grade's RTL is release 1.1's copy of rtl/ and tb/ with the power patches (lp/*.patch)
+# applied after the VERSION patches. Its layout is a new one on layout r13's footprint: the
+# rules of release 1.0's flow run again with the grade's constraints, settings and folders
+# given on make's command line (make lp-synth, lp-place, lp-final and so on).
+
+LP_BUILD = $(BUILD)/lp
+LP_SOURCE = $(LP_BUILD)/source
+LP_PATCHES = $(ECO_PATCHES) $(sort $(wildcard lp/*.patch))
+LP_RTL_FILES = $(addprefix $(LP_SOURCE)/,$(sort $(wildcard rtl/*.sv)))
+LP_CONSTRAINTS = constraints/ciip_lp_flow.sdc constraints/ciip_lp_func.sdc
+LP_FLOW = $(LP_BUILD)/flow
+LP_RESULTS = $(LP_FLOW)/results/asap7/ciip/base
+LP_REPORTS = $(LP_FLOW)/reports/asap7/ciip/base
+LP_LAYOUT_CONFIG = flow/ciip_lp.mk
+
+LP_VARIABLES = FLOW_BUILD=$(LP_FLOW) RTL_FILES="$(LP_RTL_FILES)" \
+  FLOW_CONSTRAINTS="$(LP_CONSTRAINTS)" FLOW_SYNTH_SDC=constraints/ciip_lp_flow.sdc \
+  LAYOUT_CONFIG=$(LP_LAYOUT_CONFIG) LAYOUT_SETTINGS_FILES="flow/config.mk flow/ciip_lp.mk" \
+  FLOORPLAN_HOOKS="$(FLOORPLAN_HOOKS)" CTS_HOOKS="flow/lp_clock_tree.tcl flow/lp_post_cts.tcl flow/post_cts.tcl"
+
+.PHONY: lp-source
+
+lp-source:
+	$(call patched-copy,$(LP_SOURCE),$(LP_PATCHES))
+
+# A stage of release 1.0's flow, run for the grade
+LP_STAGES = synth floorplan place cts grt route eco final routed-checks check-floorplan
+.PHONY: $(addprefix lp-,$(LP_STAGES)) lp
+
+$(addprefix lp-,$(LP_STAGES)): lp-%: lp-source
+	$(MAKE) --no-print-directory $* $(LP_VARIABLES)
+
+# Final database, DEF, netlist, parasitics and the merged GDS of the grade
+lp: lp-final
+
+# Bench runs on the grade's copy, with logs in $(LP_BUILD)/sim
+LP_SIM_RTL = $(LP_RTL_FILES) $(patsubst tb/%,$(LP_SOURCE)/tb/%,$(sort $(wildcard tb/models/*.v)))
+LP_SIM_BENCH = $(addprefix $(LP_SOURCE)/,$(SIM_BENCH))
+
+.PHONY: lp-sim lp-sim-four-state lp-function
+
+lp-sim: lp-source
+	@$(MAKE) --no-print-directory sim BUILD=$(LP_BUILD) SIM_RTL="$(LP_SIM_RTL)" SIM_BENCH="$(LP_SIM_BENCH)"
+
+lp-sim-four-state: lp-source
+	@$(MAKE) --no-print-directory sim-four-state BUILD=$(LP_BUILD) SIM_RTL="$(LP_SIM_RTL)" SIM_BENCH="$(LP_SIM_BENCH)"
+
+# Design and bench checks of release 1.3 on its RTL copy
+lp-function: lp-source
+	signoff run signoff/ciip_lp.toml -j $(SIGNOFF_JOBS) --only design,bench --out $(BUILD)/signoff/lp_function
+
+# Hand-off views, own checks and equivalence of the grade, with its constraints
+LP_VIEWS = $(LP_BUILD)/views
+LP_LAYOUT_VARIABLES = FLOW_RESULTS=$(LP_RESULTS) CHECKS_BUILD=$(LP_BUILD)/checks \
+  VIEWS_SOURCE=$(LP_RESULTS) VIEWS_DIR=$(LP_VIEWS) VIEWS_SDC_PREFIX=constraints/ciip_lp_ \
+  CLOCK_SDC=constraints/ciip_lp_func.sdc XPROP_RTL="$(LP_RTL_FILES)" XPROP_NETLIST=$(LP_RESULTS)/6_final.v
+
+.PHONY: lp-views lp-own-checks lp-own-checks-on-views lp-equivalence lp-check-handoff-sdc lp-check-routed-floorplan
+
+lp-views: lp-final
+	$(MAKE) --no-print-directory views $(LP_LAYOUT_VARIABLES)
+
+lp-own-checks: lp-final
+	$(MAKE) --no-print-directory -k own-checks $(LP_LAYOUT_VARIABLES)
+
+lp-own-checks-on-views: lp-source
+	$(MAKE) --no-print-directory -k own-checks-on-views $(LP_LAYOUT_VARIABLES)
+
+# The grade's final netlist against its RTL copy, with the grade's own synthesis' hints
+lp-equivalence: lp-final
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(LP_RESULTS)/6_final.v RTL_FILES="$(LP_RTL_FILES)" \
+	  EQUIVALENCE_STAGES=$(LP_FLOW)/synth/stages \
+	  EQUIVALENCE_DIR=$(realpath $(BUILD))/lp/equivalence EQUIVALENCE_SYNTH_HASHES=$(LP_FLOW)/hashes/synth \
+	  EQUIVALENCE_RTL_PATTERN=' $(LP_SOURCE)/rtl/'
+
+# Port slacks of the grade's stand-alone constraints against its sign-off run
+lp-check-handoff-sdc:
+	$(MAKE) --no-print-directory check-handoff-sdc HANDOFF_VIEWS=$(LP_VIEWS) HANDOFF_SIGNOFF_DIR=$(BUILD)/signoff/ciip_lp
+
+# Floorplan and scan check of the grade's routed layout against its synthesis
+lp-check-routed-floorplan: lp-final
+	CHECK_DEF=$(LP_RESULTS)/6_final.def CHECK_NETLIST=$(LP_RESULTS)/1_2_yosys.v \
+	  openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+
+# Draw the grade's routed layout for the documents
+.PHONY: lp-image
+lp-image: lp-final
+	@mkdir -p $(LP_BUILD)/image
+	LAYOUT_DEF=$(LP_RESULTS)/6_final.def LAYOUT_IMAGE=$(LP_BUILD)/image/routed.png LAYOUT_ROUTED=1 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 scripts/layout_image.tcl
+	magick $(LP_BUILD)/image/routed.png -resize 640x -colors 16 PNG8:doc/ciip_lp_routed.png
