@@ -30,7 +30,7 @@ define release_signoff
 	exit $$status
 endef
 
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
 
 # Release 1.0: layout r13
 signoff-1.0: final
@@ -44,12 +44,16 @@ signoff-1.1: eco
 signoff-1.2: grade
 	$(call release_signoff,ciip_1g6,grade-views,grade-own-checks-on-views grade-check-floorplan grade-equivalence,signoff/ciip_1g6.toml,grade-check-handoff-sdc)
 
-# The three releases one after another, each with its own checks. In runs s12 to s14 the
-# three targets took 83, 68 and 59 minutes, most of it in the sign-off runs, and up to
-# 32 GB of memory each, so they do not run side by side; the whole target took 3 h 31 min.
+# Release 1.3: the low-power grade, layout l1
+signoff-1.3: lp
+	$(call release_signoff,ciip_lp,lp-views,lp-own-checks-on-views lp-check-routed-floorplan lp-equivalence,signoff/ciip_lp.toml,lp-after-signoff)
+
+# The four releases one after another, each with its own checks. In runs s12 to s14 the
+# first three targets took 83, 68 and 59 minutes, most of it in the sign-off runs, and up
+# to 32 GB of memory each, so they do not run side by side; those three took 3 h 31 min.
 signoff:
 	@status=0; \
-	for release in 1.0 1.1 1.2; do $(MAKE) --no-print-directory signoff-$$release || status=1; done; \
+	for release in 1.0 1.1 1.2 1.3; do $(MAKE) --no-print-directory signoff-$$release || status=1; done; \
 	exit $$status
 
 # Design and bench checks of release 1.1 on the patched RTL
@@ -62,8 +66,8 @@ grade-function: grade-source
 
 # The test command: model and vectors, sign-off's function checks, release 1.1's design and
 # bench checks on the patched RTL with its wrong-minor run, release 1.2's design and bench
-# checks at 625 ps, the flow at full size through detailed routing and its check, the
-# floorplan and scan targets, sign-off's early checks on the placed design, and the
-# equivalence of the last netlist with the RTL
-ci: model-test check-cases signoff-function eco-function grade-function eco-sim-fault flow-ci check-floorplan early equivalence
+# checks at 625 ps, release 1.3's design and bench checks on its RTL copy, the flow at full
+# size through detailed routing and its check, the floorplan and scan targets, sign-off's
+# early checks on the placed design, and the equivalence of the last netlist with the RTL
+ci: model-test check-cases signoff-function eco-function grade-function lp-function eco-sim-fault flow-ci check-floorplan early equivalence
 	@echo "ci: all steps passed"

@@ -18,7 +18,7 @@ LP_LAYOUT_CONFIG = flow/ciip_lp.mk
 LP_VARIABLES = FLOW_BUILD=$(LP_FLOW) RTL_FILES="$(LP_RTL_FILES)" \
   FLOW_CONSTRAINTS="$(LP_CONSTRAINTS)" FLOW_SYNTH_SDC=constraints/ciip_lp_flow.sdc \
   LAYOUT_CONFIG=$(LP_LAYOUT_CONFIG) LAYOUT_SETTINGS_FILES="flow/config.mk flow/ciip_lp.mk" \
-  FLOORPLAN_HOOKS="$(FLOORPLAN_HOOKS)" CTS_HOOKS="flow/lp_clock_tree.tcl flow/lp_post_cts.tcl flow/post_cts.tcl"
+  CTS_HOOKS="flow/lp_clock_tree.tcl flow/lp_post_cts.tcl flow/post_cts.tcl"
 
 .PHONY: lp-source
 
@@ -91,3 +91,56 @@ lp-image: lp-final
 	LAYOUT_DEF=$(LP_RESULTS)/6_final.def LAYOUT_IMAGE=$(LP_BUILD)/image/routed.png LAYOUT_ROUTED=1 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 scripts/layout_image.tcl
 	magick $(LP_BUILD)/image/routed.png -resize 640x -colors 16 PNG8:doc/ciip_lp_routed.png
+
+# Power of a sign-off run by class, unit and SRAM macro (run p1 read release 1.1's run s13)
+POWER_RUN ?= $(BUILD)/signoff/ciip_eco1
+
+.PHONY: power-breakdown
+power-breakdown:
+	python3 scripts/power_breakdown.py $(POWER_RUN) --out $(POWER_RUN)/power_breakdown.tsv
+
+# Setup of every clock gate's enable at its placed gate's clock, at SS, with the parasitics
+# of the grade's sign-off run when there is one. The fault run must fail on a cut period.
+LP_GATE_SPEF ?= $(wildcard $(BUILD)/signoff/ciip_lp/parasitics/SS.spef)
+LP_GATE_FAULT_DIR = $(LP_BUILD)/gate_enables_fault
+
+.PHONY: lp-gate-enables lp-gate-enables-fault
+lp-gate-enables: lp-final
+	@mkdir -p $(LP_BUILD)/gate_enables
+	@status=0; GATE_DEF=$(LP_RESULTS)/6_final.def GATE_SDC=constraints/ciip_lp_func.sdc GATE_TREE=1 GATE_SPEF=$(LP_GATE_SPEF) \
+	  openroad -exit -no_init -threads 4 scripts/gate_enables.tcl > $(LP_BUILD)/gate_enables/check.log 2>&1 || status=1; \
+	grep -E '^(gate|gates|PASS|FAIL)' $(LP_BUILD)/gate_enables/check.log; \
+	grep -q '^PASS gates' $(LP_BUILD)/gate_enables/check.log && exit $$status || { echo "FAIL $@ ($(LP_BUILD)/gate_enables/check.log)"; exit 1; }
+
+lp-gate-enables-fault: lp-final
+	@mkdir -p $(LP_GATE_FAULT_DIR)
+	sed 's/-period 666 /-period 400 /' constraints/ciip_lp_func.sdc > $(LP_GATE_FAULT_DIR)/cut_period.sdc
+	@! cmp -s constraints/ciip_lp_func.sdc $(LP_GATE_FAULT_DIR)/cut_period.sdc || { echo "FAIL $@: the period was not cut"; exit 1; }
+	-GATE_DEF=$(LP_RESULTS)/6_final.def GATE_SDC=$(LP_GATE_FAULT_DIR)/cut_period.sdc GATE_TREE=1 \
+	  openroad -exit -no_init -threads 4 scripts/gate_enables.tcl > $(LP_GATE_FAULT_DIR)/check.log 2>&1
+	@grep -q "^FAIL gates: an enable misses setup" $(LP_GATE_FAULT_DIR)/check.log || { echo "FAIL $@: the check passed at 400 ps"; exit 1; }
+	@echo "PASS $@: the enable check fails at a period of 400 ps"
+
+# SRAM accesses and gate cycles of the workload on the grade's copy
+.PHONY: lp-activity
+lp-activity: lp-source
+	$(MAKE) --no-print-directory activity ACTIVITY_SOURCE=$(LP_SOURCE) ACTIVITY_DIR=$(BUILD)/activity/lp
+
+# Cells, clock gates and gated registers of the grade's synthesis (run t2)
+.PHONY: lp-gated-registers
+lp-gated-registers: lp-synth
+	python3 scripts/gated_registers.py $(LP_FLOW)/synth/ciip_top.v
+
+# Trial of the router's power recovery on the grade's routed layout (run l2); it reports
+# and writes no database
+.PHONY: lp-downsize-trial
+lp-downsize-trial: lp-final
+	$(call layout_in,$(LP_FLOW),run RUN_SCRIPT=$(CURDIR)/flow/lp_downsize_trial.tcl RUN_LOG_NAME_STEM=5_6_downsize_trial \
+	  $(BACKEND_LAYOUT_SETTINGS),$(LP_LAYOUT_CONFIG))
+	@grep -E "^downsize:|^worst slack" $(LP_FLOW)/logs/asap7/ciip/base/5_6_downsize_trial.log
+
+# Checks that read the grade's sign-off run: its stand-alone constraints, and the gate
+# enables on its extracted wires
+.PHONY: lp-after-signoff
+lp-after-signoff:
+	@status=0; for target in lp-check-handoff-sdc lp-gate-enables; do $(MAKE) --no-print-directory $$target || status=1; done; exit $$status

@@ -67,3 +67,8 @@ foreach gate $names {
   }
 }
 puts [format "gates: %d clock gates, worst enable slack %.1f ps" [llength $gates] $worst]
+if {$worst < 0} {
+  puts "FAIL gates: an enable misses setup at its gate's clock"
+  exit 1
+}
+puts "PASS gates"
