@@ -311,3 +311,92 @@ release 1.2. How the grade was then built is in the records of runs a1 and g1.
        cell, so SLVT on those paths closed every class.
      - Run a1; the grade's placed-and-routed slack at SS (runs g1 and the
        grade's whole sign-off)
+
+Review of the low-power grade plan
+----------------------------------
+
+The plan for the low-power grade (the floorplan and clocking guide, section The
+low-power grade) was reviewed against the requirements, the released documents
+and the sign-off command's help before its layout was made, and the power goal
+was tightened from 90.0 to 80.0 mW with it. The table gives its findings P1 to P5 and their cover in
+release 1.3, and the two faults F12 and F13 that a reading of release 1.2 found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The kit's SRAM views charge 1.345 pJ on each clock edge whatever the
+       chip enable, so each macro draws 4.04 mW while its clock runs, and
+       trimming accesses saves about 1.5 mW, not the 41.9 mW first counted.
+       The idle reorder pair alone draws 8.1 mW.
+     - High
+     - Each wrapper gates its macro's clock with the access that the macro
+       samples at the next edge (``read | write``). The breakdown counts the
+       accesses of each macro per CU and estimates 34.1 mW.
+     - Run p1 (breakdown of release 1.1) and the grade's power by macro in its
+       sign-off run; sign-off's ``power`` check with the ``power_mw`` goal
+       (``signoff/ciip_lp.toml``)
+   * - P2
+     - A gate inferred below each unit gate adds an ICG in series, about
+       50 ps, so insertion nears 356 ps with SLVT clock cells and 418 ps with
+       LVT ones, and ungated sinks need the same padding or skew nears 89 ps.
+     - High
+     - One gate level between the root and any register or macro. The SRAM
+       gates and the read-register gates sit on the root clock, as their
+       wrappers did, and the SRAM gates take the place of r13's SRAM clock
+       buffers. The tree keeps r13's buffer list and SLVT clock cells.
+     - The grade's clock figures at SS, TT and FF (``make lp-own-checks``:
+       insertion at most 380 ps, skew at most 60 ps, port registers within
+       25 ps) and sign-off's ``clocks`` check
+   * - P3
+     - Enables fed by stream valids lose a gate delay below a second gate, and
+       a port valid can be neither computed early nor registered.
+     - Medium
+     - The gates of ports' enables (command queue, inter writer, neighbor
+       writer) keep release 1.1's unit gates and terms. Every enable is timed
+       at its placed gate's clock arrival.
+     - ``make lp-gate-enables`` (enable slack of every gate at SS on the
+       routed layout, with the ports in its cone), ``make
+       lp-gate-enables-fault``, and sign-off's ``slack`` check
+   * - P4
+     - The cycle rule protected the latency but not the block period, which
+       has 0.6 cycle of margin on the reconstruction loop.
+     - High
+     - No patch adds a cycle on the loop (neighbor port, writer, template
+       resident, CU start, first and fourth luma beats, decoder delay) or
+       from command to first sample. The SRAM gates open on the access's own
+       cycle and the read gates on the read's next cycle, as the read
+       registers loaded before.
+     - The bench's ``workload`` run on the grade's copy (53 and 71.4 cycles)
+       under its goals; the grade's ``bench`` check
+   * - P5
+     - A threshold swap for power gains about 0.04 mW and spends setup
+       margin.
+     - Low
+     - No cell changes flavor for power, and only the swap for setup gives
+       cells SLVT twins. Downsizing in the cells' own flavor was tried and
+       changed no size (run l2).
+     - The grade's SLVT share (``make lp-own-checks``) and setup at SS in
+       its sign-off run
+   * - F12
+     - The make files grepped the synthesis tool's own message id, and two
+       run records quoted its log lines and the layout tool's command line.
+     - Low
+     - The summary grep is a make function and the log lines an excerpt in
+       ``tools/``. The records give make targets and speak of the synthesis
+       log.
+     - ``tools/README.rst``, runs t1 and a1
+   * - F13
+     - The review of the 1.6 GHz grade cited a document that is not in the
+       repository.
+     - Low
+     - It cites the floorplan and clocking guide's section on the grade, and
+       the low-power grade's plan has a section of its own in that guide.
+     - The floorplan and clocking guide, sections The 1.6 GHz speed grade and
+       The low-power grade

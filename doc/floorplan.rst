@@ -482,3 +482,49 @@ same footprints and pins. Its utilization is therefore e1's, 65% of the core in 
 macros (66.1% of the core less the keep-out, as the floorplan check reads it), and 10.44%
 of its cells are SLVT against 3.84% in releases 1.0 and 1.1. ``make grade-check-floorplan``
 runs the floorplan and scan check on its routed layout.
+
+The low-power grade
+-------------------
+
+Release 1.3 is release 1.1's function at 1.5 GHz for array positions with a
+tighter power budget. It drops into the same position: its die, keep-out, macro
+placement, pins, pin order and grid are r13's, and its frozen table checks the
+pins, pin order, outline and the grid from M7 up against r13's final DEF. Its
+netlist is a new synthesis of release 1.1's RTL with the power patches
+(``lp/*.patch``), so placement, tree and routes are its own, built by release
+1.0's flow with the grade's settings (``flow/ciip_lp.mk``) in ``build/lp``.
+
+Power at TT on the workload is set by the SRAMs' clocks. Each macro's view
+charges 1.345 pJ on every clock edge whether or not the chip enable is high, so a
+running macro clock costs 4.04 mW, and on the workload the ten macros are idle in
+59.5 to 100% of cycles (run p1). Each wrapper therefore gates its macro's clock
+with ``read | write``, the access that the macro samples at the next edge, and its
+read register's clock with ``read_issued``. Both gates take ``scan_en`` as test
+enable, so every clock runs in shift. Neither takes the core reset: the macro and
+the read register hold nothing that reset clears, and the read data are used only
+after a read.
+
+Every register and macro has one gate at most between the clock root and its
+clock pin. The SRAM gates are placed at their macros' clock pins and take the
+place of the buffers that hang the macros on the register tree in r13
+(``flow/lp_clock_tree.tcl`` and ``flow/lp_post_cts.tcl``). Each gate's clock input
+is taken from the net, one or two levels above the leaves, that clocks its macro
+nearest the registers' mean arrival, and the gate is an ``ICGx4`` as strong as the
+buffer that it replaces. The read register gates are ordinary gated banks, built
+by the tree builder as the unit gates are. The tree keeps r13's buffer list and
+its SLVT swap, and the repair leaves the clock cells alone.
+
+A gate's enable must meet setup at the gate's own clock arrival, which is a leaf
+buffer earlier than its registers'. ``make lp-gate-enables`` reports each enable's
+slack at SS and the ports in its cone. The three gates whose enables come from
+ports (``cmd_valid``, ``inter_valid`` and ``nbr_valid``) keep release 1.1's unit
+gates and their terms.
+
+The grade's repair on extracted wires is release 1.0's, with its flavor swap for
+setup. No cell changes flavor for power, since leakage is 1.4% of the power. The
+router's power recovery, which gives paths with slack smaller cells of their own
+flavor, changed no cell size on the routed layout (run l2), so the grade's flow
+leaves it out.
+
+``make lp`` builds the grade's layout, ``make lp-check-routed-floorplan`` runs the
+floorplan and scan check on it, and ``make lp-views`` writes its hand-off views.
