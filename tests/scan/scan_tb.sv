@@ -44,6 +44,32 @@ module scan_tb;
 
   ciip_top dut (.*);
 
+  // Count each SRAM's clock edges, since every clock gate must be open in shift
+  localparam int MACROS = 10;
+  int macro_edges [MACROS];
+  string macro_names [MACROS] = '{
+    "u_engine.u_output.g_memory[0].u_reorder",
+    "u_engine.u_output.g_memory[1].u_reorder",
+    "u_inter_writer.g_window[0].u_window",
+    "u_inter_writer.g_window[1].u_window",
+    "u_inter_writer.g_window[2].u_window",
+    "u_inter_writer.u_window_last",
+    "u_inter_writer.u_tmpl_store",
+    "u_nbr_writer.u_above_store",
+    "u_nbr_writer.u_left_store",
+    "u_nbr_writer.u_recon_tmpl_store"
+  };
+  always @(posedge dut.\u_engine.u_output.g_memory[0].u_reorder.u_macro .clk) macro_edges[0]++;
+  always @(posedge dut.\u_engine.u_output.g_memory[1].u_reorder.u_macro .clk) macro_edges[1]++;
+  always @(posedge dut.\u_inter_writer.g_window[0].u_window.u_macro .clk) macro_edges[2]++;
+  always @(posedge dut.\u_inter_writer.g_window[1].u_window.u_macro .clk) macro_edges[3]++;
+  always @(posedge dut.\u_inter_writer.g_window[2].u_window.u_macro .clk) macro_edges[4]++;
+  always @(posedge dut.\u_inter_writer.u_window_last.u_macro .clk) macro_edges[5]++;
+  always @(posedge dut.\u_inter_writer.u_tmpl_store.u_macro .clk) macro_edges[6]++;
+  always @(posedge dut.\u_nbr_writer.u_above_store.u_macro .clk) macro_edges[7]++;
+  always @(posedge dut.\u_nbr_writer.u_left_store.u_macro .clk) macro_edges[8]++;
+  always @(posedge dut.\u_nbr_writer.u_recon_tmpl_store.u_macro .clk) macro_edges[9]++;
+
   // Both tester clocks at the 10 ns shift period
   always #SHIFT_HALF clk = !clk;
   always #SHIFT_HALF hclk = !hclk;
@@ -124,6 +150,15 @@ module scan_tb;
       $display("scan: %0d flops on chains, %0d scan flops in the netlist", total, flops_expected);
       if (total != flops_expected) begin
         $display("scan: %0d scan flops are on no chain", flops_expected - total);
+        failures++;
+      end
+    end
+
+    // Every SRAM must have been clocked while the chains shifted
+    for (int macro = 0; macro < MACROS; macro++) begin
+      $display("scan: %s: %0d clock edges in shift", macro_names[macro], macro_edges[macro]);
+      if (macro_edges[macro] == 0) begin
+        $display("scan: %s was not clocked in shift", macro_names[macro]);
         failures++;
       end
     end
