@@ -12,3 +12,9 @@ export CIIP_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(CIIP_ROOT)/flow/lp_clock_tree.tcl
 export POST_CTS_TCL = $(CIIP_ROOT)/flow/lp_post_cts.tcl
 export CIIP_SRAM_CLOCK_GATE = ICGx4_ASAP7_75t_L
+
+# Repair on extracted wires
+# After the flavor swap for setup, the cells of paths with more setup slack than this
+# margin (ps) at both corners take smaller sizes of their own flavor. The margin is the
+# swap's, so that the downsized paths need no swap.
+export CIIP_DOWNSIZE_MARGIN = 15

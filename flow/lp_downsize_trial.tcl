@@ -17,7 +17,10 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Time the routed design on extracted wires at both corners
+set spef $::env(RESULTS_DIR)/5_6_downsize_trial.spef
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef $spef
 puts "downsize: routed layout"
 report_worst_slack -max
 report_worst_slack -min

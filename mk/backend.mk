@@ -7,7 +7,8 @@ BACKEND_STAGE_FILES = $(LAYOUT_SETTINGS_FILES) flow/backend.mk $(FLOW_CONSTRAINT
 CTS_HOOKS = flow/clock_tree.tcl flow/post_cts.tcl
 CTS_FILES = $(BACKEND_STAGE_FILES) $(CTS_HOOKS) tools/backend.mk tools/clock_tree_balance.tcl tools/repair_settings.tcl
 ROUTE_FILES = $(BACKEND_STAGE_FILES)
-ECO_FILES = $(BACKEND_STAGE_FILES) flow/eco.tcl flow/eco_clock_swap.tcl flow/eco_vt_swap.tcl tools/eco_repair.tcl
+ECO_SCRIPT = flow/eco.tcl
+ECO_FILES = $(BACKEND_STAGE_FILES) $(ECO_SCRIPT) flow/eco_clock_swap.tcl flow/eco_vt_swap.tcl tools/eco_repair.tcl
 
 .PHONY: cts grt route eco final flow-ci
 
@@ -46,7 +47,7 @@ $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_HASHES)/route
 eco: $(FLOW_RESULTS)/5_route.def
 
 $(FLOW_RESULTS)/5_route.def: $(FLOW_HASHES)/eco
-	$(call layout,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(BACKEND_LAYOUT_SETTINGS))
+	$(call layout,run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco $(BACKEND_LAYOUT_SETTINGS))
 	$(call layout,do-5_route do-5_route.sdc $(BACKEND_LAYOUT_SETTINGS))
 	$(call write_def,$(FLOW_RESULTS)/5_route.odb,$@)
 

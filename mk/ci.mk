@@ -44,8 +44,8 @@ signoff-1.1: eco
 signoff-1.2: grade
 	$(call release_signoff,ciip_1g6,grade-views,grade-own-checks-on-views grade-check-floorplan grade-equivalence,signoff/ciip_1g6.toml,grade-check-handoff-sdc)
 
-# Release 1.3: the low-power grade, layout l1
-signoff-1.3: lp
+# Release 1.3: the low-power grade, layout l2, with r13 for its frozen check
+signoff-1.3: final lp
 	$(call release_signoff,ciip_lp,lp-views,lp-own-checks-on-views lp-check-routed-floorplan lp-equivalence,signoff/ciip_lp.toml,lp-after-signoff)
 
 # The four releases one after another, each with its own checks. In runs s12 to s14 the

@@ -18,7 +18,8 @@ LP_LAYOUT_CONFIG = flow/ciip_lp.mk
 LP_VARIABLES = FLOW_BUILD=$(LP_FLOW) RTL_FILES="$(LP_RTL_FILES)" \
   FLOW_CONSTRAINTS="$(LP_CONSTRAINTS)" FLOW_SYNTH_SDC=constraints/ciip_lp_flow.sdc \
   LAYOUT_CONFIG=$(LP_LAYOUT_CONFIG) LAYOUT_SETTINGS_FILES="flow/config.mk flow/ciip_lp.mk" \
-  CTS_HOOKS="flow/lp_clock_tree.tcl flow/lp_post_cts.tcl flow/post_cts.tcl"
+  CTS_HOOKS="flow/lp_clock_tree.tcl flow/lp_post_cts.tcl flow/post_cts.tcl" \
+  ECO_SCRIPT=flow/lp_eco.tcl
 
 .PHONY: lp-source
 
@@ -144,3 +145,19 @@ lp-downsize-trial: lp-final
 .PHONY: lp-after-signoff
 lp-after-signoff:
 	@status=0; for target in lp-check-handoff-sdc lp-gate-enables; do $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
+
+# The scan check must fail when an SRAM's gate stays shut in shift: a copy of the grade's
+# netlist with the left store's gate enables tied low
+LP_SCAN_FAULT_DIR = $(LP_BUILD)/scan_gate_fault
+
+.PHONY: lp-scan-gate-fault
+lp-scan-gate-fault: lp-final
+	@mkdir -p $(LP_SCAN_FAULT_DIR)
+	perl -0777 -pe 's{(\\u_nbr_writer\.u_left_store\.u_clock_gate\.u_icg\s+\(.*?\);)}{$$1 =~ s/\.(ENA|SE)\([^()]*\)/.$$1(1'"'"'b0)/gr}se' \
+	  $(LP_RESULTS)/6_final.v > $(LP_SCAN_FAULT_DIR)/netlist.v
+	@test "$$(diff $(LP_RESULTS)/6_final.v $(LP_SCAN_FAULT_DIR)/netlist.v | grep -c "1'b0")" = 2 || { echo "FAIL $@: the gate's enables were not tied low"; exit 1; }
+	-$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(LP_SCAN_FAULT_DIR)/netlist.v CHECKS_BUILD=$(LP_SCAN_FAULT_DIR) \
+	  > $(LP_SCAN_FAULT_DIR)/check.log 2>&1
+	@grep -q "u_nbr_writer.u_left_store was not clocked in shift" $(LP_SCAN_FAULT_DIR)/check.log || { echo "FAIL $@: the scan check did not name the shut gate"; exit 1; }
+	@grep -q "^FAIL scan_chain_longest" $(LP_SCAN_FAULT_DIR)/check.log || { echo "FAIL $@: the scan check passed"; exit 1; }
+	@echo "PASS $@: the scan check fails with the left store's gate shut in shift"
