@@ -350,7 +350,8 @@ release 1.3, and the two faults F12 and F13 that a reading of release 1.2 found.
      - One gate level between the root and any register or macro. The SRAM
        gates and the read-register gates sit on the root clock, as their
        wrappers did, and the SRAM gates take the place of r13's SRAM clock
-       buffers. The tree keeps r13's buffer list and SLVT clock cells.
+       buffers. The tree keeps r13's buffer list and SLVT clock cells, and
+       downsizing leaves the clock cells alone.
      - The grade's clock figures at SS, TT and FF (``make lp-own-checks``:
        insertion at most 380 ps, skew at most 60 ps, port registers within
        25 ps) and sign-off's ``clocks`` check
@@ -380,8 +381,8 @@ release 1.3, and the two faults F12 and F13 that a reading of release 1.2 found.
        margin.
      - Low
      - No cell changes flavor for power, and only the swap for setup gives
-       cells SLVT twins. Downsizing in the cells' own flavor was tried and
-       changed no size (run l2).
+       cells SLVT twins. Downsizing after routing keeps each cell's flavor and
+       leaves the clock tree's cells alone (run l2).
      - The grade's SLVT share (``make lp-own-checks``) and setup at SS in
        its sign-off run
    * - F12

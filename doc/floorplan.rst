@@ -520,11 +520,12 @@ slack at SS and the ports in its cone. The three gates whose enables come from
 ports (``cmd_valid``, ``inter_valid`` and ``nbr_valid``) keep release 1.1's unit
 gates and their terms.
 
-The grade's repair on extracted wires is release 1.0's, with its flavor swap for
-setup. No cell changes flavor for power, since leakage is 1.4% of the power. The
-router's power recovery, which gives paths with slack smaller cells of their own
-flavor, changed no cell size on the routed layout (run l2), so the grade's flow
-leaves it out.
+The grade's repair on extracted wires (``flow/lp_eco.tcl``) is release 1.0's,
+with its flavor swap for setup, and one more step once setup is met: the cells
+of paths with more than 15 ps of setup slack at both corners take smaller sizes
+of their own flavor, the clock tree's cells kept, and the changed nets are routed
+and repaired again (run l2). No cell changes flavor for power, since leakage is
+1.4% of the power.
 
 ``make lp`` builds the grade's layout, ``make lp-check-routed-floorplan`` runs the
 floorplan and scan check on it, and ``make lp-views`` writes its hand-off views.

@@ -37,6 +37,15 @@ position with one abstract and one chip grid. Its timing models and constraints 
 own. Its clock tree is release 1.1's, so the clock figures below hold for all three
 releases.
 
+Release 1.3, the low-power grade (layout l2), is a layout of its own at 1.5 GHz, with a
+clock gate on each SRAM and on each SRAM wrapper's read register. ``make lp-views``
+writes its views into ``build/lp/views``, and its abstract, timing models and six
+constraint files are committed in ``views/1.3/`` and compared with rebuilt ones by its
+sign-off configuration. Its pins, pin order, outline and grid from M7 up are r13's, as
+its frozen check shows, so it fills the same array position. Its abstract's
+obstructions, timing models and clock tree are its own; the README gives its clock
+figures.
+
 .. list-table::
    :header-rows: 1
 

@@ -50,8 +50,13 @@ Each release runs the same checks on its own layout: ``make eco-own-checks``
 on release 1.1's layout e1, with the four-state run on its patched RTL and
 final netlist, and ``make grade-own-checks`` on release 1.2's layout g1, with
 the four-state run on the grade's RTL copy and final netlist and the clock
-figures read with the grade's constraints (``CLOCK_SDC``). ``make signoff``
-runs each release's checks beside its sign-off run.
+figures read with the grade's constraints (``CLOCK_SDC``), and ``make
+lp-own-checks`` on release 1.3's layout l2 in the same way. The scan shift run also
+counts each SRAM's clock edges and fails when a macro gets none, so a gate shut in
+shift is caught (``make lp-scan-gate-fault`` shows it on a copy of the grade's netlist
+with one SRAM gate tied shut). ``make lp-gate-enables`` times every clock gate's enable
+at its placed gate's clock at SS. ``make signoff`` runs each release's checks beside
+its sign-off run.
 
 Figures and limits
 ------------------

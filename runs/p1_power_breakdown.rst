@@ -195,7 +195,7 @@ Levers and their estimated savings
      - No
    * - Downsizing after routing, flavors kept
      - a share of the 10.36 mW in combinational cells
-     - Tried on the routed layout; no cell size changed (run l2)
+     - Yes, after the flavor swap: 6,892 cells for 0.13 mW (run l2)
 
 With the first two levers the grade is estimated at 99.5 - 34.1 - 1.5 = 63.9 mW,
 16 mW under the goal of 80.0 mW. The other gates are open in no more than 4%
