@@ -42,3 +42,11 @@ s11,148cfe9 with the VERSION patch,whole sign-off of g1 (release 1.2) with the r
 s12,148cfe9,make signoff part 1 of 3: r13 (release 1.0) with the release bars from a clean clone of 129141d,signoff,16.0,0,9.8,,0,123654,17873.6,240.3 x 192.24,65.4,s12_whole_signoff_three_releases.rst
 s13,148cfe9 with the VERSION patch,make signoff part 2 of 3: e1 (release 1.1) with the release bars from a clean clone of 129141d,signoff,16.0,0,9.8,,0,123673,17875.3,240.3 x 192.24,65.4,s12_whole_signoff_three_releases.rst
 s14,148cfe9 with the VERSION patch,make signoff part 3 of 3: g1 (release 1.2) at 625 ps with the release bars from a clean clone of 129141d,signoff,8.8,0,9.8,,0,123673,17875.3,240.3 x 192.24,65.4,s12_whole_signoff_three_releases.rst
+t2,148cfe9 with the VERSION and power patches,release 1.3: release synthesis at 666 ps,synth,,,,,,107759,26153.0,,,t2_lp_synthesis.rst
+l1,148cfe9 with the VERSION and power patches,release 1.3: release 1.0's flow on r13's footprint with SRAM gates hung on the register tree,place,-7.5,-27.8,,,,,,240.3 x 192.24,61.9 start / 64.0 placed,l1_lp_first_layout.rst
+l1,148cfe9 with the VERSION and power patches,release 1.3: as above,cts,-28.3,-1348.2,10.0,,,,,240.3 x 192.24,,l1_lp_first_layout.rst
+l1,148cfe9 with the VERSION and power patches,release 1.3: as above,grt,-35.3,,,2 edges over derated capacity,,,,240.3 x 192.24,,l1_lp_first_layout.rst
+l1,148cfe9 with the VERSION and power patches,release 1.3: as above,eco,15.1,0,10.6,,0,,,240.3 x 192.24,,l1_lp_first_layout.rst
+s15,148cfe9 with the VERSION and power patches,whole sign-off of l1 with --record in the working checkout at 8a1420e (frozen not run: no r13 build),signoff,18.7,0,10.3,,0,123127,17810.7,240.3 x 192.24,65.2,l1_lp_first_layout.rst
+l2,148cfe9 with the VERSION and power patches,release 1.3: l1 with downsizing after the flavor swap,eco,11.5,0,10.7,,0,,,240.3 x 192.24,,l2_lp_downsizing.rst
+s16,148cfe9 with the VERSION and power patches,whole sign-off of l2 (release 1.3) with --record in the working checkout at 2ffe962,signoff,16.9,0,10.2,,0,123127,17680.6,240.3 x 192.24,64.9,s16_release_1_3_signoff.rst
