@@ -50,3 +50,4 @@ l1,148cfe9 with the VERSION and power patches,release 1.3: as above,eco,15.1,0,1
 s15,148cfe9 with the VERSION and power patches,whole sign-off of l1 with --record in the working checkout at 8a1420e (frozen not run: no r13 build),signoff,18.7,0,10.3,,0,123127,17810.7,240.3 x 192.24,65.2,l1_lp_first_layout.rst
 l2,148cfe9 with the VERSION and power patches,release 1.3: l1 with downsizing after the flavor swap,eco,11.5,0,10.7,,0,,,240.3 x 192.24,,l2_lp_downsizing.rst
 s16,148cfe9 with the VERSION and power patches,whole sign-off of l2 (release 1.3) with --record in the working checkout at 2ffe962,signoff,16.9,0,10.2,,0,123127,17680.6,240.3 x 192.24,64.9,s16_release_1_3_signoff.rst
+s17,148cfe9 with the VERSION and power patches,make signoff-1.3 with the release bars from a clean clone of e947a5a,signoff,16.9,0,10.2,,0,123127,17680.6,240.3 x 192.24,64.9,s17_release_1_3_release_run.rst
