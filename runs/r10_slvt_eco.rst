@@ -10,9 +10,9 @@ routed database with the SLVT libraries of both corners loaded
 those cones to faster cells.
 
 The repair inserted 98 buffers, resized 2 gates and swapped pins on 8, and
-swapped no cell to SLVT. It stopped with ``RSZ-0062 Unable to repair all
-setup violations`` and reported that further steps gained less than they
-cost in area.
+swapped no cell to SLVT. It stopped with a warning that not every setup
+violation could be repaired (``tools/logs/r10_slvt_eco.txt``) and reported
+that further steps gained less than they cost in area.
 
 .. list-table::
    :header-rows: 1

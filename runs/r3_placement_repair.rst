@@ -4,14 +4,10 @@ r3: setup repair after placement
 The flow's placement step buffers for slew and capacitance but leaves setup to the
 clock tree step, so the placed slack of r2 was that of the netlist on placed wires.
 A setup repair after detailed placement, followed by legalization, was added to the
-placement step and run on the r2c netlist.
-
-::
-
-   [INFO RSZ-0059] Removed 4697 buffers.
-   [INFO RSZ-0040] Inserted 4381 buffers.
-   [INFO RSZ-0051] Resized 105868 instances: 26338 up, 0 up match, 17145 down, 62385 VT
-   [WARNING RSZ-0062] Unable to repair all setup violations.
+placement step and run on the r2c netlist. The placement log reports 4,697
+buffers removed, 4,381 inserted and 105,868 instances resized (26,338 up, 17,145
+down, 62,385 to another flavor), and that not every setup violation could be
+repaired; the lines are in ``tools/logs/r3_placement_repair.txt``.
 
 ===================  ==========  ==========  ================  ===================
 Placement            WNS (ps)    TNS (ns)    Cell area (um2)   Failing endpoints
