@@ -51,3 +51,6 @@ s15,148cfe9 with the VERSION and power patches,whole sign-off of l1 with --recor
 l2,148cfe9 with the VERSION and power patches,release 1.3: l1 with downsizing after the flavor swap,eco,11.5,0,10.7,,0,,,240.3 x 192.24,,l2_lp_downsizing.rst
 s16,148cfe9 with the VERSION and power patches,whole sign-off of l2 (release 1.3) with --record in the working checkout at 2ffe962,signoff,16.9,0,10.2,,0,123127,17680.6,240.3 x 192.24,64.9,s16_release_1_3_signoff.rst
 s17,148cfe9 with the VERSION and power patches,make signoff-1.3 with the release bars from a clean clone of e947a5a,signoff,16.9,0,10.2,,0,123127,17680.6,240.3 x 192.24,64.9,s17_release_1_3_release_run.rst
+s18,148cfe9,make signoff-1.0: r13 (release 1.0) with the release bars from a clean clone of e947a5a,signoff,16.0,0,9.8,,0,123654,17873.6,240.3 x 192.24,65.4,s18_release_targets_from_e947a5a.rst
+s19,148cfe9 with the VERSION patch,make signoff-1.1: e1 (release 1.1) with the release bars from a clean clone of e947a5a,signoff,16.0,0,9.8,,0,123673,17875.3,240.3 x 192.24,65.4,s18_release_targets_from_e947a5a.rst
+s20,148cfe9 with the VERSION patch,make signoff-1.2: g1 (release 1.2) at 625 ps with the release bars from a clean clone of e947a5a,signoff,8.8,0,9.8,,0,123673,17875.3,240.3 x 192.24,65.4,s18_release_targets_from_e947a5a.rst
