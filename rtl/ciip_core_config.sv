@@ -8,6 +8,7 @@ module ciip_core_config (
   input  logic        config_hold_fuse_en,
   input  logic [2:0]  config_hold_w_force,
   input  logic        config_hold_restore,
+  input  logic        config_superseded,
   output logic        config_ack,
   output logic        config_needed,
 
@@ -21,6 +22,8 @@ module ciip_core_config (
 );
 
   logic        config_request_synced;
+  logic        config_superseded_synced;
+  logic        config_restore_due;
   logic        done_request_synced;
   logic        config_lands;
   logic        done_capture;
@@ -30,10 +33,10 @@ module ciip_core_config (
   logic        unit_clk;
 
   // Synchronize the fabric requests
-  ciip_sync #(.WIDTH(2)) u_request_sync (
+  ciip_sync #(.WIDTH(3)) u_request_sync (
     .clk      (clk),
-    .data_in  ({config_request, done_request}),
-    .data_out ({config_request_synced, done_request_synced})
+    .data_in  ({config_request, config_superseded, done_request}),
+    .data_out ({config_request_synced, config_superseded_synced, done_request_synced})
   );
 
   // Register the completion pulse before the count, which is not urgent
@@ -50,6 +53,7 @@ module ciip_core_config (
   // Gate the clock while no request changes and no CU completes
   assign unit_active = core_reset
                      | cu_done_seen
+                     | config_restore_due
                      | (config_request_synced ^ config_ack)
                      | (done_request_synced ^ done_ack);
 
@@ -63,20 +67,25 @@ module ciip_core_config (
   // Land the configuration
   // Only a transfer that the register block started after it saw the
   // request level clears it, so the register block always sees a core reset.
+  // The clear waits one edge and is dropped when a later write superseded the
+  // transfer, because the superseded flag can cross one edge behind the
+  // request. The register block then sends the written value.
   always_ff @(posedge unit_clk) begin
     if (core_reset) begin
-      config_ack    <= 1'b0;
-      config_needed <= 1'b1;
-      cfg_fuse_en   <= 1'b1;
-      cfg_w_force   <= 3'd0;
+      config_ack         <= 1'b0;
+      config_needed      <= 1'b1;
+      config_restore_due <= 1'b0;
+      cfg_fuse_en        <= 1'b1;
+      cfg_w_force        <= 3'd0;
     end else begin
-      config_ack <= config_request_synced;
+      config_ack         <= config_request_synced;
+      config_restore_due <= config_lands & config_hold_restore;
       if (config_lands) begin
         cfg_fuse_en <= config_hold_fuse_en;
         cfg_w_force <= config_hold_w_force;
-        if (config_hold_restore)
-          config_needed <= 1'b0;
       end
+      if (config_restore_due & ~config_superseded_synced)
+        config_needed <= 1'b0;
     end
   end
 

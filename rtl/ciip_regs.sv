@@ -16,6 +16,7 @@ module ciip_regs (
   output logic        config_hold_fuse_en,
   output logic [2:0]  config_hold_w_force,
   output logic        config_hold_restore,
+  output logic        config_superseded,
   input  logic        config_ack,
   input  logic        config_needed,
 
@@ -110,9 +111,11 @@ module ciip_regs (
   // A transfer starts only when the previous one has fully returned to zero.
   // The restore flag tells the core that this transfer answers its request.
   // The send after hresetn is not shown as pending until it starts, so that
-  // STATUS reads its reset value in the first cycle.
+  // STATUS reads its reset value in the first cycle. A start waits out the
+  // data phase of a CONFIG write, so that it holds the written value.
   assign config_start = ~config_request
                       & ~config_ack_synced
+                      & ~config_write
                       & (config_send_pending | config_reset_send | config_needed_synced);
 
   always_ff @(posedge hclk) begin
@@ -132,6 +135,18 @@ module ciip_regs (
       if (config_start)
         config_reset_send <= 1'b0;
     end
+  end
+
+  // Mark an open transfer as superseded by a later write
+  // A transfer open through a core reset lands when the reset ends. The core
+  // must not take it as its configuration when a write came after its start.
+  always_ff @(posedge hclk) begin
+    if (!hresetn)
+      config_superseded <= 1'b0;
+    else if (config_start)
+      config_superseded <= 1'b0;
+    else if (config_write & config_request)
+      config_superseded <= 1'b1;
   end
 
   assign config_pending = config_request | config_ack_synced | config_send_pending | config_write;

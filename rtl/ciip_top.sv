@@ -39,6 +39,7 @@ module ciip_top (
   logic         config_hold_fuse_en;
   logic [2:0]   config_hold_w_force;
   logic         config_hold_restore;
+  logic         config_superseded;
   logic         config_ack;
   logic         config_needed;
   logic         done_request;
@@ -123,6 +124,7 @@ module ciip_top (
     .config_hold_fuse_en (config_hold_fuse_en),
     .config_hold_w_force (config_hold_w_force),
     .config_hold_restore (config_hold_restore),
+    .config_superseded   (config_superseded),
     .config_ack          (config_ack),
     .config_needed       (config_needed),
     .done_request        (done_request),
@@ -139,6 +141,7 @@ module ciip_top (
     .config_hold_fuse_en (config_hold_fuse_en),
     .config_hold_w_force (config_hold_w_force),
     .config_hold_restore (config_hold_restore),
+    .config_superseded   (config_superseded),
     .config_ack          (config_ack),
     .config_needed       (config_needed),
     .done_request        (done_request),

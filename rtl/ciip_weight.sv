@@ -176,8 +176,8 @@ module ciip_weight (
       stage_3 <= stage_2;
       stage_4 <= stage_3;
       stage_5 <= stage_4;
-      stage_6 <= stage_5;
-      stage_7 <= stage_6;
+      stage_6 <= stage_5 | (stage_6 & ~inter_done);
+      stage_7 <= stage_6 & inter_done;
       stage_8 <= stage_7;
       if (stage_1)
         decision_valid <= 1'b1;
@@ -261,8 +261,10 @@ module ciip_weight (
   end
 
   // Scale the intra cost, (2k + 1) * cost_intra for k = 1..6
+  // stage_6 waits here until this CU's inter cost and its multiples are
+  // loaded, because the inter template can arrive after the intra search.
   always_ff @(posedge clk) begin
-    if (stage_6) begin
+    if (stage_6 && inter_done) begin
       total_zero        <= (cost_intra == 20'd0) && (inter_cost == 20'd0);
       intra_multiple[0] <= 25'(cost_intra) * 25'd3;
       intra_multiple[1] <= 25'(cost_intra) * 25'd5;
