@@ -171,7 +171,8 @@ beat is expected is accepted and dropped, so the queue finds the next
 command after a partner restarts.
 
 The queue holds two commands. ``cmd_ready`` is 0 while it is full, while
-the core is in reset, and until the core has its configuration.
+the core is in reset, and until the core has its configuration. Otherwise
+it is 1.
 
 Neighbor packets
 ~~~~~~~~~~~~~~~~
@@ -253,7 +254,9 @@ The register block is an AHB-Lite subordinate on ``hclk``. A transfer is
 taken in its address phase when ``hsel``, ``hready`` and ``htrans[1]`` are 1.
 Every access is a 32-bit access to the word at ``haddr[11:2]``; ``hsize`` and
 ``haddr[1:0]`` are ignored. Accesses complete with no wait state, except reads
-of ``CU_DONE``, which wait for the core. An ERROR response is the usual two
+of ``CU_DONE``, which wait for the core. While ``clk`` is stopped, such a
+read waits and holds the bus until ``clk`` runs again or ``hresetn`` ends
+it. An ERROR response is the usual two
 cycles, ``hreadyout`` 0 then 1 with ``hresp`` 1 in both.
 
 The table gives the register map of release 1.1. Release 1.0 (commit 4084c07,
@@ -281,7 +284,7 @@ layout r13) has the same map without ``VERSION``, so in release 1.0 offset
    * - 0x008
      - ``STATUS``
      - RO
-     - 0x00000001
+     - follows the core
      - ``[0]`` CORE_RESET, ``[1]`` CONFIG_PENDING
    * - 0x00C
      - ``CU_DONE``
@@ -316,9 +319,12 @@ is ignored with an OKAY response and changes no other register. Offsets from
 CORE_RESET is 1 from the time the core enters reset until it has received
 its configuration after the reset. CONFIG_PENDING is 1 while a configuration
 transfer to the core is in flight, from the data phase of the ``CONFIG``
-write on, so a read right behind the write sees it. During a core reset
-``STATUS`` reads 0x3, because the configuration waiting for the core counts as
-pending.
+write on, so a read right behind the write sees it. The configuration
+waiting for the core during its reset counts as pending. Through
+``hresetn``, ``STATUS`` follows the core. In the first cycle after
+``hresetn`` rises, CONFIG_PENDING can read 0. From the next cycle it is 1
+until the reset value of ``CONFIG`` has landed. During a core reset
+``STATUS`` reads 0x3, or 0x1 in that first cycle after ``hresetn``.
 
 The core keeps its own copy of ``CONFIG``. The register block sends the
 whole register to the core after every write of it, after ``hresetn``, and
@@ -346,14 +352,14 @@ a first beat, the neighbor stream at the header of a template part, and the
 inter stream at the first template block of the first command sent after the
 reset. Partners drop any beat that they were holding.
 
-The core's synchronized reset ends two or three edges after ``rst_n``
-rises. ``nbr_ready`` is 1 from the first cycle after that, so a header in that
-cycle is taken. ``cmd_ready`` stays 0 until the configuration lands, about
+``nbr_ready`` rises at the third ``clk`` edge after ``rst_n`` rises, or at
+the fourth if the reset synchronizer resolves late, and a header is taken
+from the next edge on. ``cmd_ready`` stays 0 until the configuration lands, about
 four ``hclk`` cycles later, and the first command is taken in the first cycle
 that ``cmd_ready`` is 1. ``CU_DONE`` returns to 0.
 
-During the core's reset, a read of ``CU_DONE`` gets an ERROR response, and a
-read already waiting for the core is ended with ERROR. All other registers
+While ``STATUS``.CORE_RESET is 1, a read of ``CU_DONE`` gets an ERROR
+response, and a read already waiting for the core is ended with ERROR. All other registers
 answer normally, and a ``CONFIG`` write is kept and sent once the core is out
 of reset.
 
@@ -364,7 +370,8 @@ While ``hresetn`` is low the registers return to their reset values,
 ``hreadyout`` is 1, ``hresp`` is 0 and ``hrdata`` is 0. The core keeps
 running. A read of ``CU_DONE`` in flight is abandoned. Once ``hresetn`` is 1
 the block sends the reset value of ``CONFIG`` to the core, which takes it at
-its next CU. A transfer in the first cycle after ``hresetn`` rises is taken
+its next CU. CUs taken more than 16 ``hclk`` cycles after ``hresetn`` rises
+use the reset value. A transfer in the first cycle after ``hresetn`` rises is taken
 normally.
 
 Outcomes of meeting requests
@@ -379,6 +386,9 @@ Outcomes of meeting requests
      - The CU finishes with the configuration that it sampled when it was
        taken. CUs taken more than 16 ``hclk`` cycles after the write's data
        phase use the new value. For a CU taken in between, the order is free.
+       With its command queued and no CU in flight, a CU is taken within 10
+       cycles of the last beat of its template part. If ``clk`` is stopped
+       after the write, the 16 ``hclk`` cycles count from its restart.
    * - Two ``CONFIG`` writes in quick succession
      - The core ends with the second value. It may never see the first.
    * - A ``CU_DONE`` read as a CU completes
@@ -387,8 +397,10 @@ Outcomes of meeting requests
        during the read
      - ERROR response. The core's answer is held four ``hclk`` cycles before
        it is returned, so that a reset can still end the read. If ``rst_n``
-       falls in the last three ``hclk`` cycles of the read, the read returns
-       OKAY with the count from before the reset.
+       falls in the last two ``hclk`` cycles of the read, the read returns
+       OKAY with the count from before the reset. If it falls more than five
+       cycles before the read ends, the read gets ERROR. In between, either
+       outcome can occur.
    * - ``pred_ready`` low for a long time
      - The engine stalls with no loss. The neighbor, inter and command streams
        back up as their stores and queue fill.

@@ -373,13 +373,17 @@ For each CU the engine runs these phases:
    loop. The inter template's SATD runs alongside on its own unit.
 4. It builds the projected lines of the two best modes, computes the fusion
    weights and the blend weight, and reads the CU's own reference lines.
+   The blend weight waits for the CU's inter template cost, which comes
+   after the search when the inter template arrives late. The luma tiles
+   are issued only once that cost is known, and the weight is ready three
+   cycles later, ahead of their first blend.
 5. It predicts the luma tiles (two lane passes a tile for a fused pair) and
    the chroma tiles, fuses, blends with the inter tiles from the inter window,
    reorders the tiles to raster beats, and sends them.
 
-The latency from the command to the first prediction beat of an 8x8 CU, with
-its neighbors resident, is planned at 48 cycles, against the
-specification's limit of 56:
+The latency from the first command beat to the first prediction beat of an
+8x8 CU, with its neighbors resident, is 53 cycles with one to eight modes,
+against the specification's limit of 56. The steps for eight modes:
 
 .. list-table::
    :header-rows: 1
@@ -387,44 +391,40 @@ specification's limit of 56:
    * - Step, 8x8 CU at 16 lanes
      - Cycles
      - Ends at
-   * - Two command beats and decode
-     - 3
-     - 3
-   * - Template reference lines, six words from each store
-     - 7
-     - 10
-   * - Projected line of the first mode
-     - 1
-     - 11
+   * - Two command beats, decode and take
+     - 4
+     - 4
+   * - Template reference lines and projected line of the first mode
+     - 8
+     - 12
    * - Template search, 8 modes of 2 blocks
      - 16
-     - 27
-   * - Last block through the lanes and SATD
-     - 7
-     - 34
-   * - Cost accumulation and best-two update
+     - 28
+   * - Last block through the lanes and SATD, cost accumulation and best-two
+       update
+     - 11
+     - 39
+   * - Fusion decision and projected lines of the two best modes
      - 2
-     - 36
-   * - Projected lines of the two best modes
+     - 41
+   * - First fused tile, two lane passes
+     - 8
+     - 49
+   * - Blend, with ``w`` ready at 47
      - 1
-     - 37
-   * - First fused tile
-     - 6
-     - 43
-   * - Blend, with ``w`` ready at 42
-     - 1
-     - 44
+     - 50
    * - Second tile and first beat assembled
-     - 3
-     - 47
+     - 2
+     - 52
    * - Output register
      - 1
-     - 48
+     - 53
 
-The period closes through the decoder's reconstruction. The decoder returns
-the next CU's template part about 6 cycles after the last luma beat, so a
-stream of 8x8 CUs runs at about 65 cycles a CU, against the limit of 72. The
-testbench's workload run measures both figures in that closed loop.
+The limit of 72 cycles holds when the decoder starts the next CU's template
+part 6 cycles after the transfer of the last luma beat and sends its parts
+back to back. A stream of 8x8 CUs with eight modes then runs at 68 cycles a
+CU when no CU fuses and at 72 when every CU fuses. The testbench's workload
+run measures the latency and the fused case in that closed loop.
 
 The cost accumulation and best-two update is a one-cycle loop and stays in
 one stage, because the 56-cycle latency leaves no room to spread it.
