@@ -15,8 +15,8 @@ gds = "$eco/6_final.gds"
 [frozen]
 start = "$start"
 keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["_141144_", "_157518_", "_174180_", "_174181_", "_192296_", "_192297_"]
-reason = "the AO221, AO32 and AO332 gates that drove hrdata[0] and hrdata[16] of the register block and, with the change, drive nothing: the new cones replace them"
+except = ["_112102_", "_160775_", "_160776_", "_160777_", "_160815_", "_160816_"]
+reason = "the AO222, AO221, AO32 and AO332 gates that drove hrdata[0] and hrdata[16] of the register block and, with the change, drive nothing: the new cones replace them"
 
 [[macro]]
 name = "fakeram_256x128"
