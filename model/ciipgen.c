@@ -508,7 +508,8 @@ static void emit_cu(case_file *f, const ciip_cu *c, const char *note)
     descriptor = (uint64_t)part[0] | (uint64_t)part[1] << 8 | (uint64_t)part[2] << 16 |
                  (uint64_t)template_beats << 24 | (uint64_t)tiles << 32 |
                  (uint64_t)luma_beats << 41 | (uint64_t)chroma_beats << 50 |
-                 (uint64_t)(c->fuse_enable & 1) << 58 | (uint64_t)(c->weight_force & 7) << 59;
+                 (uint64_t)(c->fuse_enable & 1) << 58 | (uint64_t)(c->weight_force & 7) << 59 |
+                 (uint64_t)(result.decision.fused & 1) << 62;
     f->descriptor[f->count] = descriptor;
     write_info(f, c, &result.decision, note);
     f->count++;
@@ -689,6 +690,30 @@ static const int sides[4] = { 8, 16, 32, 64 };
 static const int inter_noises[6] = { 0, 1, 4, 16, 64, 256 };
 
 /* Case recipes */
+
+/*
+ * The worst-case period comes from 8x8 CUs with eight modes whose two best
+ * modes fuse, so each luma tile takes two lane passes. A flat template keeps
+ * the mode costs close, so c2 < 2 * c1 holds once c1 is above zero.
+ */
+static void fused_workload_cu(case_file *f, generator *g)
+{
+    int attempt;
+
+    for (attempt = 0; attempt < 100; attempt++) {
+        start_cu(&cu, 8, 8);
+        paint_picture(&scene, g, TEXTURE_FLAT);
+        cut_cu(&cu, &scene, g, random_range(g, -3, 3), random_range(g, 0, 4));
+        random_modes(&cu, g, 8, 1, 0);
+        ciip_decide(&cu, &result.decision);
+        if (result.decision.fused) {
+            emit_cu(f, &cu, NULL);
+            return;
+        }
+    }
+    fail("no fused 8x8 CU found for the workload");
+}
+
 static void make_workload(const char *directory)
 {
     case_file f;
@@ -696,13 +721,21 @@ static void make_workload(const char *directory)
     int n;
 
     open_case(&f, directory, "workload", g.state);
-    for (n = 0; n < 48; n++) {
+
+    /* Every CU fused */
+    for (n = 0; n < 48; n++)
+        fused_workload_cu(&f, &g);
+
+    /* The same kind of CU with FUSE_EN at 0 */
+    for (n = 0; n < 16; n++) {
         start_cu(&cu, 8, 8);
-        paint_picture(&scene, &g, TEXTURE_IMAGE);
-        cut_cu(&cu, &scene, &g, random_range(&g, -24, 24), random_range(&g, 0, 48));
+        paint_picture(&scene, &g, TEXTURE_FLAT);
+        cut_cu(&cu, &scene, &g, random_range(&g, -3, 3), random_range(&g, 0, 4));
         random_modes(&cu, &g, 8, 1, 0);
-        emit_cu(&f, &cu, NULL);
+        cu.fuse_enable = 0;
+        emit_cu(&f, &cu, "FUSE_EN 0");
     }
+    printf("workload: 48 fused CUs, then 16 with FUSE_EN 0\n");
     close_case(&f);
 }
 

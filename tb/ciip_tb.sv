@@ -325,6 +325,11 @@ module ciip_tb;
     return {25'd0, cu_words[cu + 1][61:59], 3'd0, cu_words[cu + 1][58]};
   endfunction
 
+  // The model's fusion decision for the CU
+  function automatic logic fused_of(input int cu);
+    return cu_words[cu + 1][62];
+  endfunction
+
   function automatic string size_of(input int cu);
     return $sformatf("%0dx%0d", 8 << cmd_beats[2 * cu][1:0], 8 << cmd_beats[2 * cu][3:2]);
   endfunction
@@ -439,13 +444,14 @@ module ciip_tb;
   // after this CU's last luma beat. The limit takes one edge to reach the
   // source and the source one more to raise valid, hence the two cycles.
   logic loop_enable = 1'b0;
+  int   loop_end = MAX_CUS;
   int   release_cycle = -1;
   int   release_cu = 0;
 
   always @(posedge clk) begin
     if (loop_enable && rst_n && pred_valid && pred_ready) begin
       if (pred_index < pred_offset[cu_count] && pred_index == luma_last[cu_of_beat[pred_index]] &&
-          cu_of_beat[pred_index] + 1 < cu_count) begin
+          cu_of_beat[pred_index] + 1 < cu_count && cu_of_beat[pred_index] + 1 < loop_end) begin
         release_cycle <= cycle + RECONSTRUCTION_DELAY - 2;
         release_cu <= cu_of_beat[pred_index] + 1;
       end
@@ -672,52 +678,94 @@ module ciip_tb;
   endtask
 
   // Workload: closed reconstruction loop of 8x8 CUs
-  task automatic run_workload();
-    real period;
-    int latency;
+
+  // Run CUs first to last - 1 in the loop, the first one sent to an idle
+  // engine with its neighbor set already taken, and return the mean
+  // interval between first prediction beats
+  task automatic run_loop(input int first, input int last, output real period);
     int shortest;
     int longest;
+    loop_end = last;
+    nbr_limit <= #DRIVE nbr_offset[first + 1];
+    while (nbr_index < nbr_offset[first + 1])
+      @(posedge clk);
+    wait_cycles(20);
+    loop_enable = 1'b1;
+    inter_limit <= #DRIVE inter_offset[last];
+    cmd_limit <= #DRIVE 2 * last;
+    for (int cu = first; cu < last; cu++) begin
+      wait_pred(pred_offset[cu + 1]);
+      if ((cu - first) % 16 == 15)
+        $display("[%0d] %0d of CUs %0d to %0d complete", cycle, cu - first + 1, first, last - 1);
+    end
+    loop_enable = 1'b0;
+
+    shortest = 1 << 30;
+    longest = 0;
+    for (int cu = first + 1; cu < last; cu++) begin
+      int interval;
+      interval = first_beat_cycle[cu] - first_beat_cycle[cu - 1];
+      shortest = interval < shortest ? interval : shortest;
+      longest = interval > longest ? interval : longest;
+    end
+    period = real'(first_beat_cycle[last - 1] - first_beat_cycle[first]) / real'(last - 1 - first);
+    $display("CUs %0d to %0d: start-to-start intervals from %0d to %0d cycles, mean %0.2f", first, last - 1,
+             shortest, longest, period);
+  endtask
+
+  task automatic run_workload();
+    real period;
+    real single_period;
+    int latency;
+    int fused_count;
     load_case("workload");
+
+    // The period is taken over the leading CUs with FUSE_EN set, every one
+    // of which the model must fuse
+    fused_count = 0;
+    while (fused_count < cu_count && config_of(fused_count) == CONFIG_DEFAULT)
+      fused_count++;
+    for (int cu = 0; cu < cu_count; cu++) begin
+      if (cu < fused_count && !fused_of(cu))
+        fail($sformatf("workload CU %0d does not fuse in the model, so the period is not the worst case", cu));
+      if (cmd_beats[2 * cu][3:0] != 4'd0 || cmd_beats[2 * cu][6:4] != 3'd7)
+        fail($sformatf("workload CU %0d is not an 8x8 CU with eight modes", cu));
+    end
+    if (fused_count < 16)
+      fail($sformatf("workload has only %0d fused CUs", fused_count));
+    $display("workload: %0d fused 8x8 CUs with eight modes, then %0d with FUSE_EN 0", fused_count,
+             cu_count - fused_count);
+
     reset_both();
     set_traffic(0, 100);
     quiet_progress = 1'b1;
 
-    // Latency of a CU sent to an idle engine with its neighbors resident
-    inter_limit <= #DRIVE inter_offset[cu_count];
-    nbr_limit <= #DRIVE nbr_offset[1];
-    while (nbr_index < nbr_offset[1])
-      @(posedge clk);
-    wait_cycles(20);
-    loop_enable = 1'b1;
-    cmd_limit <= #DRIVE 2 * cu_count;
-    wait_pred(pred_offset[1]);
+    // Latency of the first CU, then the period of the fused stream
+    run_loop(0, fused_count, period);
     latency = first_beat_cycle[0] - first_command_cycle;
-    $display("[%0d] CU 0: command at cycle %0d, first prediction beat at cycle %0d", cycle,
-             first_command_cycle, first_beat_cycle[0]);
-
-    // Period of the loop, from first beat to first beat
-    for (int cu = 1; cu < cu_count; cu++) begin
-      wait_pred(pred_offset[cu + 1]);
-      if (cu % 8 == 0)
-        $display("[%0d] %0d of %0d CUs complete", cycle, cu + 1, cu_count);
-    end
-    shortest = 1 << 30;
-    longest = 0;
-    for (int cu = 1; cu < cu_count; cu++) begin
-      shortest = first_beat_cycle[cu] - first_beat_cycle[cu - 1] < shortest ?
-                 first_beat_cycle[cu] - first_beat_cycle[cu - 1] : shortest;
-      longest = first_beat_cycle[cu] - first_beat_cycle[cu - 1] > longest ?
-                first_beat_cycle[cu] - first_beat_cycle[cu - 1] : longest;
-    end
-    period = real'(first_beat_cycle[cu_count - 1] - first_beat_cycle[0]) / real'(cu_count - 1);
-    $display("start-to-start intervals from %0d to %0d cycles", shortest, longest);
+    $display("CU 0: command at cycle %0d, first prediction beat at cycle %0d", first_command_cycle,
+             first_beat_cycle[0]);
     $display("FIGURE block_period_cycles %0.2f", period);
     $display("FIGURE latency_cycles %0d", latency);
     if (latency > LATENCY_LIMIT)
       fail($sformatf("latency of %0d cycles is above the limit of %0d", latency, LATENCY_LIMIT));
     if (period > PERIOD_LIMIT)
-      fail($sformatf("block period of %0.2f cycles is above the limit of %0.0f", period, PERIOD_LIMIT));
-    check_cu_done("CU_DONE after the workload");
+      fail($sformatf("block period of %0.2f cycles with every CU fused is above the limit of %0.0f", period,
+                     PERIOD_LIMIT));
+    wait_cycles(20);
+    check_cu_done("CU_DONE after the fused CUs");
+
+    // The same loop without fusion
+    if (fused_count < cu_count) begin
+      write_config(config_of(fused_count));
+      run_loop(fused_count, cu_count, single_period);
+      $display("block period without fusion: %0.2f cycles", single_period);
+      if (single_period > PERIOD_LIMIT)
+        fail($sformatf("block period of %0.2f cycles without fusion is above the limit of %0.0f", single_period,
+                       PERIOD_LIMIT));
+      wait_cycles(20);
+      check_cu_done("CU_DONE after the workload");
+    end
   endtask
 
   // Neighbor lines that arrive late, part-way through a packet
