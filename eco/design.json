@@ -76,7 +76,8 @@
       "+test=fabric_reset",
       "+test=backpressure",
       "+test=late_lines",
-      "+test=registers"
+      "+test=registers",
+      "+test=late_inter"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1040,6 +1040,63 @@ static void make_weights(const char *directory)
     close_case(&f);
 }
 
+/* Tune the inter template so that CONFIG 0x1 gives blend weight w, with ci = cost_intra * w / (8 - w) */
+static void tune_weight(const char *name, generator *g, int width, int height, int count, const int *modes,
+                        int weight)
+{
+    int target;
+
+    start_cu(&cu, width, height);
+    paint_picture(&scene, g, TEXTURE_IMAGE);
+    cut_cu(&cu, &scene, g, 0, 24);
+    if (modes != NULL)
+        set_modes(&cu, count, modes);
+    else
+        random_modes(&cu, g, count, 1, 0);
+    ciip_decide(&cu, &result.decision);
+    target = result.decision.cost_intra * weight / (8 - weight);
+    tune_inter_cost(&cu, g, target);
+    ciip_decide(&cu, &result.decision);
+    if (result.decision.weight != weight)
+        fail("blend weight of a tuned inter template missed");
+    printf("%s: %dx%d, %d modes, cost_intra %d, ci %d, w %d\n", name, width, height, cu.mode_count,
+           result.decision.cost_intra, result.decision.cost_inter, result.decision.weight);
+}
+
+static void weighted_cu(case_file *f, generator *g, int width, int height, int count, const int *modes,
+                        int weight, const char *note)
+{
+    tune_weight(f->name, g, width, height, count, modes, weight);
+    emit_cu(f, &cu, note);
+}
+
+static void make_late_inter(const char *directory)
+{
+    static const int single[1] = { 8 };
+    static const int four[4] = { 63, 51, 36, 17 };
+    static const int resident[8][3] = {
+        { 64, 32, 5 }, { 8, 64, 3 }, { 32, 32, 6 }, { 32, 64, 1 }, { 64, 16, 4 }, { 16, 64, 2 },
+        { 64, 8, 5 }, { 64, 64, 3 }
+    };
+    static const int held[6][3] = {
+        { 8, 8, 1 }, { 16, 16, 5 }, { 32, 8, 2 }, { 8, 16, 6 }, { 16, 32, 3 }, { 32, 16, 5 }
+    };
+    case_file f;
+    generator g = { 0x6006 };
+    int n;
+
+    open_case(&f, directory, "late_inter", g.state);
+    weighted_cu(&f, &g, 8, 32, 1, single, 4, "inter template held back 100 to 400 cycles");
+    weighted_cu(&f, &g, 64, 64, 4, four, 2, "neighbor set resident before the command");
+    for (n = 0; n < 8; n++)
+        weighted_cu(&f, &g, resident[n][0], resident[n][1], random_range(&g, 1, 8), NULL, resident[n][2],
+                    "neighbor set resident before the command");
+    for (n = 0; n < 6; n++)
+        weighted_cu(&f, &g, held[n][0], held[n][1], random_range(&g, 1, 8), NULL, held[n][2],
+                    "inter template held after the template part");
+    close_case(&f);
+}
+
 int main(int argc, char **argv)
 {
     const char *directory = argc > 1 ? argv[1] : "tests/cases";
@@ -1050,6 +1107,7 @@ int main(int argc, char **argv)
     make_intra(directory);
     make_weights(directory);
     make_short(directory);
+    make_late_inter(directory);
     printf("total: %ld prediction beats\n", total_prediction_beats);
     return 0;
 }

@@ -824,6 +824,74 @@ module ciip_tb;
     check_cu_done("CU_DONE at the end");
   endtask
 
+  // Beats of each CU that differ from the model
+  int differing [0:MAX_CUS];
+
+  always @(posedge clk) begin
+    if (rst_n && pred_valid && pred_ready && pred_index < pred_offset[cu_count] &&
+        pred_data !== pred_beats[pred_index % MAX_BEATS])
+      differing[cu_of_beat[pred_index]] <= differing[cu_of_beat[pred_index]] + 1;
+  end
+
+  task automatic report_cu(input int cu, input string how);
+    wait_pred(pred_offset[cu + 1]);
+    if (differing[cu] != 0)
+      fail($sformatf("CU %0d (%s, %s): %0d of %0d beats differ from the model", cu, size_of(cu), how,
+                     differing[cu], pred_beats_of(cu)));
+    else
+      $display("[%0d] CU %0d (%s, %s) matches the model", cycle, cu, size_of(cu), how);
+  endtask
+
+  // Inter template blocks that arrive after the CU has been taken
+  task automatic run_late_inter();
+    int held;
+    int sweep_hold [0:5];
+    load_case("late_inter");
+    for (int cu = 0; cu <= MAX_CUS; cu++)
+      differing[cu] = 0;
+    reset_both();
+    set_traffic(0, 100);
+
+    // Whole neighbor set and command first, inter stream held 100 to 400 cycles
+    held = 100 + (seed * 7919) % 301;
+    cmd_limit <= #DRIVE 2;
+    nbr_limit <= #DRIVE nbr_offset[1];
+    while (nbr_index < nbr_offset[1] || cmd_index < 2)
+      @(posedge clk);
+    wait_cycles(held);
+    if (pred_index != pred_offset[0])
+      fail("CU 0 sent prediction beats before its inter data");
+    inter_limit <= #DRIVE inter_offset[1];
+    report_cu(0, $sformatf("inter held %0d cycles after the neighbor set", held));
+
+    // Neighbor set resident, then the command with its inter data behind it
+    for (int cu = 1; cu < 10; cu++) begin
+      nbr_limit <= #DRIVE nbr_offset[cu + 1];
+      while (nbr_index < nbr_offset[cu + 1])
+        @(posedge clk);
+      wait_cycles(20);
+      cmd_limit <= #DRIVE 2 * (cu + 1);
+      inter_limit <= #DRIVE inter_offset[cu + 1];
+      report_cu(cu, "neighbor set resident before the command");
+    end
+
+    // One CU at a time, inter stream held after the template part
+    sweep_hold = '{32, 40, 60, 90, 120, 240};
+    for (int cu = 10; cu < cu_count; cu++) begin
+      int template_end;
+      template_end = nbr_offset[cu] + int'(cu_words[cu + 1][7:0]);
+      cmd_limit <= #DRIVE 2 * (cu + 1);
+      nbr_limit <= #DRIVE nbr_offset[cu + 1];
+      while (nbr_index < template_end)
+        @(posedge clk);
+      wait_cycles(sweep_hold[(cu - 10) % 6]);
+      inter_limit <= #DRIVE inter_offset[cu + 1];
+      report_cu(cu, $sformatf("inter held %0d cycles after the template part", sweep_hold[(cu - 10) % 6]));
+    end
+    wait_cycles(20);
+    check_cu_done("CU_DONE at the end");
+  endtask
+
   // Random, intra and weight cases, with their configuration per CU
   task automatic run_case(input string name, input int gap, input int ready, input logic sample_cu_done,
                           input logic scramble);
@@ -1241,6 +1309,7 @@ module ciip_tb;
       "backpressure": run_backpressure();
       "late_lines": run_late_lines();
       "registers": run_registers();
+      "late_inter": run_late_inter();
       default: fail($sformatf("no run named %s", test));
     endcase
     finish_run();
