@@ -77,7 +77,8 @@
       "+test=backpressure",
       "+test=late_lines",
       "+test=registers",
-      "+test=late_inter"
+      "+test=late_inter",
+      "+test=config_in_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1097,6 +1097,26 @@ static void make_late_inter(const char *directory)
     close_case(&f);
 }
 
+/* Pairs of 8x8 CUs with the configuration that a write during a core reset sets */
+static void make_config_in_reset(const char *directory)
+{
+    static const int configs[4] = { 0x71, 0x21, 0x61, 0x50 };
+    case_file f;
+    generator g = { 0x7007 };
+    char note[64];
+    int n;
+
+    open_case(&f, directory, "config_in_reset", g.state);
+    for (n = 0; n < 8; n++) {
+        snprintf(note, sizeof(note), "CONFIG 0x%02x, w 4 under the reset value", configs[n / 2]);
+        tune_weight(f.name, &g, 8, 8, 4, NULL, 4);
+        cu.fuse_enable = configs[n / 2] & 1;
+        cu.weight_force = (configs[n / 2] >> 4) & 7;
+        emit_cu(&f, &cu, note);
+    }
+    close_case(&f);
+}
+
 int main(int argc, char **argv)
 {
     const char *directory = argc > 1 ? argv[1] : "tests/cases";
@@ -1108,6 +1128,7 @@ int main(int argc, char **argv)
     make_weights(directory);
     make_short(directory);
     make_late_inter(directory);
+    make_config_in_reset(directory);
     printf("total: %ld prediction beats\n", total_prediction_beats);
     return 0;
 }

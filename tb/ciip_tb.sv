@@ -892,6 +892,159 @@ module ciip_tb;
     check_cu_done("CU_DONE at the end");
   endtask
 
+  // First command after a core reset, taken in the first cycle that
+  // cmd_ready is 1
+  logic watch_first_take = 1'b0;
+  int   ready_cycle = -1;
+  int   take_cycle = -1;
+
+  always @(posedge clk) begin
+    if (watch_first_take && rst_n) begin
+      if (cmd_ready === 1'b1 && ready_cycle < 0)
+        ready_cycle <= cycle;
+      if (cmd_valid && cmd_ready === 1'b1 && take_cycle < 0)
+        take_cycle <= cycle;
+    end
+  end
+
+  task automatic check_first_take(input string why);
+    for (int waited = 0; take_cycle < 0 && waited < 400; waited++)
+      @(posedge clk);
+    #(DRIVE);
+    if (ready_cycle < 0 || take_cycle != ready_cycle)
+      fail($sformatf("%s: cmd_ready first 1 at cycle %0d, first command taken at cycle %0d", why,
+                     ready_cycle, take_cycle));
+    else
+      $display("[%0d] first command taken at cycle %0d, the first cycle of cmd_ready", cycle, take_cycle);
+    watch_first_take = 1'b0;
+  endtask
+
+  // Wait until STATUS shows the core in reset
+  task automatic wait_core_in_reset();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      u_ahb.read(STATUS, status);
+      polls++;
+    end while (status[0] !== 1'b1 && polls < 20);
+    if (status[0] !== 1'b1)
+      fail($sformatf("STATUS 0x%08h after rst_n fell, CORE_RESET is not 1", status));
+  endtask
+
+  // CONFIG written while rst_n is low, and the two CUs behind it
+  realtime written_at;
+  realtime released_at;
+
+  task automatic write_in_reset(input logic [31:0] value);
+    u_ahb.write(CONFIG, value);
+    written_at = $realtime;
+    $display("[%0d] CONFIG 0x%08h written with the core in reset", cycle, value);
+  endtask
+
+  task automatic check_config_in_reset(input int cu, input string why);
+    int margin;
+    margin = int'((released_at - written_at) / hclk_period);
+    $display("CONFIG data phase ended %0d hclk cycles before rst_n rose", margin);
+    if (margin <= 16)
+      fail($sformatf("%s: CONFIG written only %0d hclk cycles before rst_n rose", why, margin));
+    u_ahb.check(CONFIG, config_of(cu), $sformatf("CONFIG after %s", why));
+    check_first_take(why);
+    wait_config(why);
+    core_config = config_of(cu);
+    report_cu(cu, why);
+    report_cu(cu + 1, why);
+    wait_cycles(20);
+    check_cu_done($sformatf("CU_DONE after %s", why));
+  endtask
+
+  // Watch for the first command from the fall of rst_n, and note its rise
+  task automatic watch_release();
+    @(negedge rst_n);
+    ready_cycle = -1;
+    take_cycle = -1;
+    watch_first_take = 1'b1;
+    @(posedge rst_n);
+    released_at = $realtime;
+  endtask
+
+  task automatic run_config_in_reset();
+    load_case("config_in_reset");
+    for (int cu = 0; cu <= MAX_CUS; cu++)
+      differing[cu] = 0;
+    if (cu_count != 8) begin
+      fail("case config_in_reset needs eight CUs");
+      finish_run();
+    end
+    set_traffic(0, 100);
+
+    // Power-on, CONFIG written between the release of hresetn and that of rst_n
+    rst_n = 1'b0;
+    hold = 1'b0;
+    start_at(6);
+    wait_cycles(8);
+    u_ahb.reset_release();
+    release_cus(8);
+    write_in_reset(config_of(6));
+    u_ahb.check(STATUS, 32'h00000003, "STATUS at power-on after a CONFIG write");
+    watch_first_take = 1'b1;
+    ready_cycle = -1;
+    take_cycle = -1;
+    wait_cycles(90);
+    @(negedge clk);
+    rst_n = 1'b1;
+    released_at = $realtime;
+    $display("[%0d] rst_n high", cycle);
+    check_config_in_reset(6, "CONFIG written before rst_n rose at power-on");
+
+    // Idle block with the reset value, then rst_n low for 180 cycles
+    write_config(CONFIG_DEFAULT);
+    fork
+      core_reset(180, 0, 1'b0, 4, nbr_offset[2], inter_offset[2],
+                 $sformatf("idle block, CONFIG 0x%08h written while low", config_of(0)));
+      watch_release();
+      begin
+        wait_core_in_reset();
+        repeat (2)
+          @(posedge hclk);
+        write_in_reset(config_of(0));
+        u_ahb.check(STATUS, 32'h00000003, "STATUS after a CONFIG write with the core in reset");
+      end
+    join
+    check_config_in_reset(0, "CONFIG written during a core reset");
+
+    // hresetn pulsed during the core reset, then CONFIG written
+    fork
+      core_reset(240, 2, 1'b0, 8, nbr_offset[4], inter_offset[4],
+                 $sformatf("hresetn pulsed, then CONFIG 0x%08h written", config_of(2)));
+      watch_release();
+      begin
+        wait_core_in_reset();
+        fabric_reset("core in reset");
+        u_ahb.reset_release();
+        u_ahb.check(CONFIG, CONFIG_DEFAULT, "CONFIG after hresetn with the core in reset");
+        u_ahb.check(STATUS, 32'h00000003, "STATUS after hresetn with the core in reset");
+        write_in_reset(config_of(2));
+      end
+    join
+    check_config_in_reset(2, "hresetn and a CONFIG write during a core reset");
+
+    // Two writes during the core reset, the second one wins
+    fork
+      core_reset(240, 4, 1'b0, 12, nbr_offset[6], inter_offset[6],
+                 $sformatf("CONFIG 0x00000011, then 0x%08h written", config_of(4)));
+      watch_release();
+      begin
+        wait_core_in_reset();
+        repeat (2)
+          @(posedge hclk);
+        u_ahb.write(CONFIG, 32'h00000011);
+        write_in_reset(config_of(4));
+      end
+    join
+    check_config_in_reset(4, "two CONFIG writes during a core reset");
+  endtask
+
   // Random, intra and weight cases, with their configuration per CU
   task automatic run_case(input string name, input int gap, input int ready, input logic sample_cu_done,
                           input logic scramble);
@@ -1310,6 +1463,7 @@ module ciip_tb;
       "late_lines": run_late_lines();
       "registers": run_registers();
       "late_inter": run_late_inter();
+      "config_in_reset": run_config_in_reset();
       default: fail($sformatf("no run named %s", test));
     endcase
     finish_run();
