@@ -16,7 +16,7 @@ and under writes, with 0x018 and up still RAZ/WI. Applied with patch -p1 after v
  ``make sim-reset-fault`` checks the bench itself. It copies the RTL to
  ``build/reset_fault``, ANDs ``cmd_ready``, ``inter_ready``, ``nbr_ready`` and
  ``pred_valid`` with ``rst_n`` in the copy's ``ciip_top``, and runs
-@@ -113,15 +119,17 @@
+@@ -118,15 +124,17 @@
         data part-way, restarting one CU later; with ``pred_ready`` held low
         and a beat waiting; with ``CONFIG`` written before the reset, checking
         the next CU against its vectors; during a ``CU_DONE`` read, with
@@ -38,7 +38,7 @@ and under writes, with 0x018 and up still RAZ/WI. Applied with patch -p1 after v
       - R2
     * - ``backpressure``
       - ``short``
-@@ -138,12 +146,16 @@
+@@ -143,12 +151,16 @@
       - Late lines
     * - ``registers``
       - ``short``
@@ -55,8 +55,8 @@ and under writes, with 0x018 and up still RAZ/WI. Applied with patch -p1 after v
 +       core is in reset. ``VERSION`` is read while the core is in reset and
 +       in the first ``hclk`` cycle after ``rst_n`` rises.
       - Registers
- 
- The finding identifiers are those of the Tuskegee-CIIP design review.
+    * - ``late_inter``
+      - ``late_inter``
 --- a/tb/ciip_tb.sv
 +++ b/tb/ciip_tb.sv
 @@ -20,8 +20,10 @@
@@ -70,7 +70,7 @@ and under writes, with 0x018 and up still RAZ/WI. Applied with patch -p1 after v
  
    // Clocks and resets
    logic clk = 1'b0;
-@@ -636,6 +638,12 @@
+@@ -642,6 +644,12 @@
      join
    endtask
  
@@ -83,7 +83,7 @@ and under writes, with 0x018 and up still RAZ/WI. Applied with patch -p1 after v
    // CU_DONE read whose value may move while it waits for the core
    task automatic check_cu_done_range(input string why);
      logic [31:0] value;
-@@ -813,6 +821,7 @@
+@@ -1082,6 +1090,7 @@
      wait_pred(pred_offset[1] + 2);
      core_reset(20, 1, 1'b0, 7, nbr_offset[3] + 2, inter_offset[3] + 1,
                 "prediction of CU 1 part-way, every stream running");
@@ -91,7 +91,7 @@ and under writes, with 0x018 and up still RAZ/WI. Applied with patch -p1 after v
  
      // Command, neighbor packet and inter stream each stopped part-way
      wait_pred(pred_offset[3]);
-@@ -937,6 +946,7 @@
+@@ -1206,6 +1215,7 @@
          wait_cycles(10);
          u_ahb.check_error(CU_DONE, "CU_DONE read with rst_n low");
          u_ahb.check(ID, ID_VALUE, "ID during core reset");
@@ -99,7 +99,7 @@ and under writes, with 0x018 and up still RAZ/WI. Applied with patch -p1 after v
          u_ahb.write(SCRATCH, 32'h5ca1ab1e);
          u_ahb.check(SCRATCH, 32'h5ca1ab1e, "SCRATCH during core reset");
          u_ahb.check(STATUS, 32'h00000003, "STATUS during core reset");
-@@ -953,6 +963,7 @@
+@@ -1222,6 +1232,7 @@
      join
      if (!done)
        fail("register accesses during the core reset had not finished before it ended");
@@ -107,7 +107,7 @@ and under writes, with 0x018 and up still RAZ/WI. Applied with patch -p1 after v
      wait_config("core reset with a CONFIG write");
      core_config = config_of(other_cu);
      check_cu_done_range("CU_DONE after the core reset");
-@@ -979,9 +990,11 @@
+@@ -1248,9 +1259,11 @@
        fail($sformatf("SCRATCH written in the first cycle after hresetn read 0x%08h, expected 0x%08h", data, value));
      $display("[%0d] hresetn high, write and read in its first cycle", cycle);
      u_ahb.check(CONFIG, CONFIG_DEFAULT, "CONFIG after hresetn");
@@ -119,7 +119,7 @@ and under writes, with 0x018 and up still RAZ/WI. Applied with patch -p1 after v
      load_case("short");
      reset_both();
      set_traffic(20, 80);
-@@ -1010,14 +1023,26 @@
+@@ -1279,14 +1292,26 @@
  
      wait_pred(pred_offset[4] + 1);
      fabric_reset("streams running, bus idle");
@@ -153,7 +153,7 @@ and under writes, with 0x018 and up still RAZ/WI. Applied with patch -p1 after v
      fabric_reset("streams running, bus idle");
      fabric_release(32'h600dd00d);
      wait_pred(pred_offset[cu_count]);
-@@ -1059,13 +1084,16 @@
+@@ -1328,13 +1353,16 @@
    // Register accesses
    task automatic run_registers();
      logic [31:0] data;
@@ -172,7 +172,7 @@ and under writes, with 0x018 and up still RAZ/WI. Applied with patch -p1 after v
      u_ahb.check(ID, ID_VALUE, "ID with the core in reset");
      u_ahb.check(STATUS, 32'h00000003, "STATUS with the core in reset");
      u_ahb.check_error(CU_DONE, "CU_DONE read with rst_n low");
-@@ -1080,6 +1108,7 @@
+@@ -1349,6 +1377,7 @@
      u_ahb.check(STATUS, 32'd0, "STATUS");
      u_ahb.check(CU_DONE, 32'd0, "CU_DONE");
      u_ahb.check(SCRATCH, 32'd0, "SCRATCH");
@@ -180,7 +180,7 @@ and under writes, with 0x018 and up still RAZ/WI. Applied with patch -p1 after v
  
      // Writable bits
      u_ahb.write(ID, 32'hffffffff);
-@@ -1098,6 +1127,23 @@
+@@ -1367,6 +1396,23 @@
      u_ahb.check(SCRATCH, 32'hffffffff, "SCRATCH after writing ones");
      u_ahb.write(SCRATCH, 32'h5a5aa5a5);
      u_ahb.check(SCRATCH, 32'h5a5aa5a5, "SCRATCH");
@@ -204,7 +204,7 @@ and under writes, with 0x018 and up still RAZ/WI. Applied with patch -p1 after v
      u_ahb.write_then_read(CONFIG, 32'h00000000, STATUS, data, 1'b0);
      if (data[1] !== 1'b1)
        fail($sformatf("STATUS 0x%08h in the cycle after a CONFIG write, CONFIG_PENDING is not 1", data));
-@@ -1106,11 +1152,15 @@
+@@ -1375,11 +1421,15 @@
      $display("[%0d] register reset values and writable bits checked", cycle);
  
      // Unused offsets read zero and ignore writes, including aliases
@@ -222,7 +222,7 @@ and under writes, with 0x018 and up still RAZ/WI. Applied with patch -p1 after v
      foreach (unused[i]) begin
        u_ahb.write(unused[i], 32'hffffffff);
        u_ahb.check(unused[i], 32'd0, $sformatf("unused offset 0x%03h", unused[i]));
-@@ -1118,6 +1168,7 @@
+@@ -1387,6 +1437,7 @@
      u_ahb.check(CONFIG, 32'd0, "CONFIG after the unused offsets");
      u_ahb.check(SCRATCH, 32'h5a5aa5a5, "SCRATCH after the unused offsets");
      u_ahb.check(ID, ID_VALUE, "ID after the unused offsets");
@@ -230,7 +230,7 @@ and under writes, with 0x018 and up still RAZ/WI. Applied with patch -p1 after v
      $display("[%0d] unused offsets checked", cycle);
  
      // hsize and the byte address are ignored
-@@ -1169,8 +1220,10 @@
+@@ -1438,8 +1489,10 @@
          u_ahb.check_error(CU_DONE, "CU_DONE read with rst_n low");
          u_ahb.check(SCRATCH, 32'h13579bdf, "SCRATCH during core reset");
          u_ahb.check(STATUS, 32'h00000003, "STATUS during core reset");
