@@ -89,8 +89,9 @@ committed = "views/1.1/ciip_top_*_*.sdc"
 built = "build/eco/views/ciip_top_*_*.sdc"
 
 # Bounds of the change, from its edit list: the cones of hrdata[0] and hrdata[16] bring
-# 25 cells with 25 nets, 50 nets of the start layout gain or lose a pin, and the six
-# gates that the new cones replace go with their six output nets
+# 33 cells with 33 nets, 52 nets of the start layout gain or lose a pin, and the six
+# gates that the new cones replace go with their six output nets. The repair of the
+# violations beside held wires moved 10 neighbouring nets as well.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -105,11 +106,11 @@ max = 6
 
 [[goal]]
 figure = "cells_added"
-max = 25
+max = 33
 
 [[goal]]
 figure = "nets_rerouted"
-max = 81
+max = 101
 
 # The check of the final netlist against the RTL pairs registers by name. Synthesis keeps
 # these registers and their names, but it names the bits of each unpacked array by two
