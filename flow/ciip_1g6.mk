@@ -11,3 +11,6 @@ export CIIP_SDC = $(SDC_FILE)
 # a margin of 5 ps gave +5.1 ps at SS after six rounds.
 export CIIP_GRADE_SWAP_MARGIN = 10
 export CIIP_GRADE_SWAP_ROUNDS = 20
+
+# Repair on extracted wires where setup stays below this margin (ps) after the swap
+export CIIP_GRADE_REPAIR_MARGIN = 6

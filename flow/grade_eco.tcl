@@ -1,9 +1,11 @@
 # Speed grade: release 1.1's routed layout timed at the grade's period, with the cells of the
 # paths that miss setup given their SLVT twins
 #
-# A twin has the same footprint, pins and pin shapes, so no cell moves and no wire changes:
-# the outline, pins, grid and routes stay release 1.1's. The step stops with an error where
-# hold or setup is still missed at either corner after the swap.
+# A twin has the same footprint, pins and pin shapes, so no cell moves and no wire changes.
+# Where setup at either corner stays below the repair margin after the swap, because every
+# data cell of a path is SLVT already, the router's repair on extracted wires sizes and
+# unbuffers those paths and routes what changed; the outline, pins and grid stay release
+# 1.1's. The step stops with an error where hold or setup is still missed at either corner.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -41,7 +43,27 @@ set ::env(CIIP_ECO_SWAP_ROUNDS) $::env(CIIP_GRADE_SWAP_ROUNDS)
 source $::env(CIIP_ROOT)/flow/eco_vt_swap.tcl
 grade_report "after the swap"
 
-# A missed check stops the stage: a swap moves no wire, so nothing here can repair hold
+# Repair the paths that the swap left below the margin
+# The margin covers the difference between this extraction and sign-off's, which read
+# 2.7 ps less on the first layout of the mended RTL (flow +1.1 ps, sign-off -1.6 ps).
+set repair_margin [expr {$::env(CIIP_GRADE_REPAIR_MARGIN) * 1e-12}]
+set below {}
+foreach scene [sta::scenes] {
+  if {[sta::worst_slack_scene $scene max] < $repair_margin} {
+    lappend below [$scene name]
+  }
+}
+if {[llength $below]} {
+  puts "grade_eco: setup below [format %.1f $::env(CIIP_GRADE_REPAIR_MARGIN)] ps at [join $below {, }], repairing on extracted wires"
+  set ::env(SETUP_SLACK_MARGIN) $::env(CIIP_GRADE_REPAIR_MARGIN)
+  source $::env(CIIP_ECO_REPAIR_TCL)
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+  grade_report "after the repair"
+}
+
+# A missed check stops the stage
 set failed {}
 foreach scene [sta::scenes] {
   foreach side {max min} {

@@ -44,7 +44,7 @@ GRADE_START = $(ECO_RESULTS)/6_final.odb
 # The grade's settings are given to its own flow calls alone. A target-specific variable
 # would also reach the stages of r13 and e1 that make builds on the way.
 GRADE_LAYOUT_CONFIG = flow/ciip_1g6.mk
-GRADE_STAGE_FILES = $(GRADE_START) $(ECO_RESULTS)/1_2_yosys.v flow/grade_eco.tcl flow/eco_vt_swap.tcl \
+GRADE_STAGE_FILES = $(GRADE_START) $(ECO_RESULTS)/1_2_yosys.v flow/grade_eco.tcl flow/eco_vt_swap.tcl tools/eco_repair.tcl \
   flow/config.mk flow/ciip_1g6.mk flow/backend.mk $(GRADE_CONSTRAINTS)
 
 .PHONY: grade grade-layout
