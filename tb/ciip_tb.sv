@@ -958,6 +958,19 @@ module ciip_tb;
     check_cu_done($sformatf("CU_DONE after %s", why));
   endtask
 
+  // First ERROR cycle of a waiting read and first cmd_ready after a short pulse
+  logic    watch_pulse = 1'b0;
+  realtime error_at = -1.0;
+  realtime ready_at = -1.0;
+
+  always @(posedge hresp)
+    if (watch_pulse && error_at < 0.0)
+      error_at = $realtime;
+
+  always @(posedge cmd_ready)
+    if (watch_pulse && rst_n && ready_at < 0.0)
+      ready_at = $realtime;
+
   // Watch for the first command from the fall of rst_n, and note its rise
   task automatic watch_release();
     @(negedge rst_n);
@@ -969,6 +982,11 @@ module ciip_tb;
   endtask
 
   task automatic run_config_in_reset();
+    logic [31:0] done_count;
+    logic        done_error;
+    logic        done_abandoned;
+    int          done_waits;
+
     load_case("config_in_reset");
     for (int cu = 0; cu <= MAX_CUS; cu++)
       differing[cu] = 0;
@@ -1043,6 +1061,63 @@ module ciip_tb;
       end
     join
     check_config_in_reset(4, "two CONFIG writes during a core reset");
+
+    // Restore the written value after a core reset
+    fork
+      core_reset(20, 4, 1'b0, 10, nbr_offset[5], inter_offset[5],
+                 $sformatf("idle block, CONFIG 0x%08h restored after it", config_of(4)));
+      watch_release();
+    join
+    check_first_take("CONFIG restored after a core reset");
+    wait_config("CONFIG restored after a core reset");
+    report_cu(4, "CONFIG restored after a core reset");
+    wait_cycles(20);
+    check_cu_done("CU_DONE after the restored CONFIG");
+
+    // Pulse rst_n in the first wait cycle of a CU_DONE read, with CU 5 offered
+    // on every stream. That is more than five hclk cycles before the read can
+    // end, so it must end with ERROR. The pulse is over before the register
+    // block has seen it, and the read keeps the core's status logic clocked.
+    error_at = -1.0;
+    ready_at = -1.0;
+    watch_pulse = 1'b1;
+    fork
+      begin
+        u_ahb.transfer(1'b0, CU_DONE, '0, 3'b010, done_count, done_error, done_abandoned, done_waits,
+                       "CU_DONE read across a short core reset");
+        if (!done_error)
+          fail($sformatf("CU_DONE read across a short core reset ended with OKAY (%0d), expected ERROR",
+                         done_count));
+        else
+          $display("[%0d] CU_DONE read across the short reset ended with ERROR", cycle);
+      end
+      begin
+        @(posedge hclk);
+        while (hreadyout !== 1'b0)
+          @(posedge hclk);
+        core_reset(3, 5, 1'b0, 12, nbr_offset[6], inter_offset[6],
+                   "CU_DONE read waiting, CU 5 offered on every stream");
+      end
+      watch_release();
+    join
+    check_first_take("short core reset during a CU_DONE read");
+    watch_pulse = 1'b0;
+
+    // The register block sends the restore only once it has seen the reset,
+    // which is when it ends the waiting read with ERROR. A cmd_ready ahead of
+    // the ERROR means that the core stopped waiting for its configuration.
+    if (error_at < 0.0 || ready_at < 0.0)
+      fail("short core reset during a CU_DONE read: no ERROR response or no cmd_ready seen");
+    else if (ready_at <= error_at)
+      fail($sformatf("short core reset during a CU_DONE read: cmd_ready rose %0.3f ns before the read's ERROR, ahead of any restore of CONFIG",
+                     error_at - ready_at));
+    else
+      $display("cmd_ready rose %0.3f ns after the read's ERROR", ready_at - error_at);
+    wait_config("short core reset during a CU_DONE read");
+    u_ahb.check(CONFIG, config_of(5), "CONFIG after a short core reset");
+    report_cu(5, "short core reset during a CU_DONE read");
+    wait_cycles(20);
+    check_cu_done("CU_DONE after a short core reset");
   endtask
 
   // Random, intra and weight cases, with their configuration per CU
