@@ -362,7 +362,10 @@ and the written one is sent after it. The first command is taken in the first
 cycle that ``cmd_ready`` is 1. ``CU_DONE`` returns to 0.
 
 While ``STATUS``.CORE_RESET is 1, a read of ``CU_DONE`` gets an ERROR
-response, and a read already waiting for the core is ended with ERROR. All other registers
+response, and a read already waiting for the core is ended with ERROR. The
+register block starts sending ``CONFIG`` after a core reset no earlier than the
+``hclk`` cycle in which it ends such a read with ERROR, so ``cmd_ready`` rises
+after that response. All other registers
 answer normally, and a ``CONFIG`` write is kept and sent once the core is out
 of reset.
 

@@ -3,7 +3,7 @@ Release 1.1, RTL: a read-only VERSION register at AHB-Lite offset 0x014 that rea
 
 --- a/rtl/ciip_regs.sv
 +++ b/rtl/ciip_regs.sv
-@@ -29,7 +29,10 @@
+@@ -30,7 +30,10 @@
    localparam logic [9:0]  ADDR_STATUS  = 10'h002;
    localparam logic [9:0]  ADDR_CU_DONE = 10'h003;
    localparam logic [9:0]  ADDR_SCRATCH = 10'h004;
@@ -14,7 +14,7 @@ Release 1.1, RTL: a read-only VERSION register at AHB-Lite offset 0x014 that rea
    localparam logic [2:0]  CONFIRM_CYCLES = 3'd4;
  
    typedef enum logic [1:0] {
-@@ -179,6 +182,7 @@
+@@ -194,6 +197,7 @@
        ADDR_CONFIG:  read_value = {25'd0, config_w_force, 3'd0, config_fuse_en};
        ADDR_STATUS:  read_value = {30'd0, config_pending, config_needed_synced};
        ADDR_SCRATCH: read_value = scratch;

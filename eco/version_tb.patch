@@ -83,7 +83,7 @@ and under writes, with 0x018 and up still RAZ/WI. Applied with patch -p1 after v
    // CU_DONE read whose value may move while it waits for the core
    task automatic check_cu_done_range(input string why);
      logic [31:0] value;
-@@ -1082,6 +1090,7 @@
+@@ -1157,6 +1165,7 @@
      wait_pred(pred_offset[1] + 2);
      core_reset(20, 1, 1'b0, 7, nbr_offset[3] + 2, inter_offset[3] + 1,
                 "prediction of CU 1 part-way, every stream running");
@@ -91,7 +91,7 @@ and under writes, with 0x018 and up still RAZ/WI. Applied with patch -p1 after v
  
      // Command, neighbor packet and inter stream each stopped part-way
      wait_pred(pred_offset[3]);
-@@ -1206,6 +1215,7 @@
+@@ -1281,6 +1290,7 @@
          wait_cycles(10);
          u_ahb.check_error(CU_DONE, "CU_DONE read with rst_n low");
          u_ahb.check(ID, ID_VALUE, "ID during core reset");
@@ -99,7 +99,7 @@ and under writes, with 0x018 and up still RAZ/WI. Applied with patch -p1 after v
          u_ahb.write(SCRATCH, 32'h5ca1ab1e);
          u_ahb.check(SCRATCH, 32'h5ca1ab1e, "SCRATCH during core reset");
          u_ahb.check(STATUS, 32'h00000003, "STATUS during core reset");
-@@ -1222,6 +1232,7 @@
+@@ -1297,6 +1307,7 @@
      join
      if (!done)
        fail("register accesses during the core reset had not finished before it ended");
@@ -107,7 +107,7 @@ and under writes, with 0x018 and up still RAZ/WI. Applied with patch -p1 after v
      wait_config("core reset with a CONFIG write");
      core_config = config_of(other_cu);
      check_cu_done_range("CU_DONE after the core reset");
-@@ -1248,9 +1259,11 @@
+@@ -1323,9 +1334,11 @@
        fail($sformatf("SCRATCH written in the first cycle after hresetn read 0x%08h, expected 0x%08h", data, value));
      $display("[%0d] hresetn high, write and read in its first cycle", cycle);
      u_ahb.check(CONFIG, CONFIG_DEFAULT, "CONFIG after hresetn");
@@ -119,7 +119,7 @@ and under writes, with 0x018 and up still RAZ/WI. Applied with patch -p1 after v
      load_case("short");
      reset_both();
      set_traffic(20, 80);
-@@ -1279,14 +1292,26 @@
+@@ -1354,14 +1367,26 @@
  
      wait_pred(pred_offset[4] + 1);
      fabric_reset("streams running, bus idle");
@@ -153,7 +153,7 @@ and under writes, with 0x018 and up still RAZ/WI. Applied with patch -p1 after v
      fabric_reset("streams running, bus idle");
      fabric_release(32'h600dd00d);
      wait_pred(pred_offset[cu_count]);
-@@ -1328,13 +1353,16 @@
+@@ -1403,13 +1428,16 @@
    // Register accesses
    task automatic run_registers();
      logic [31:0] data;
@@ -172,7 +172,7 @@ and under writes, with 0x018 and up still RAZ/WI. Applied with patch -p1 after v
      u_ahb.check(ID, ID_VALUE, "ID with the core in reset");
      u_ahb.check(STATUS, 32'h00000003, "STATUS with the core in reset");
      u_ahb.check_error(CU_DONE, "CU_DONE read with rst_n low");
-@@ -1349,6 +1377,7 @@
+@@ -1424,6 +1452,7 @@
      u_ahb.check(STATUS, 32'd0, "STATUS");
      u_ahb.check(CU_DONE, 32'd0, "CU_DONE");
      u_ahb.check(SCRATCH, 32'd0, "SCRATCH");
@@ -180,7 +180,7 @@ and under writes, with 0x018 and up still RAZ/WI. Applied with patch -p1 after v
  
      // Writable bits
      u_ahb.write(ID, 32'hffffffff);
-@@ -1367,6 +1396,23 @@
+@@ -1442,6 +1471,23 @@
      u_ahb.check(SCRATCH, 32'hffffffff, "SCRATCH after writing ones");
      u_ahb.write(SCRATCH, 32'h5a5aa5a5);
      u_ahb.check(SCRATCH, 32'h5a5aa5a5, "SCRATCH");
@@ -204,7 +204,7 @@ and under writes, with 0x018 and up still RAZ/WI. Applied with patch -p1 after v
      u_ahb.write_then_read(CONFIG, 32'h00000000, STATUS, data, 1'b0);
      if (data[1] !== 1'b1)
        fail($sformatf("STATUS 0x%08h in the cycle after a CONFIG write, CONFIG_PENDING is not 1", data));
-@@ -1375,11 +1421,15 @@
+@@ -1450,11 +1496,15 @@
      $display("[%0d] register reset values and writable bits checked", cycle);
  
      // Unused offsets read zero and ignore writes, including aliases
@@ -222,7 +222,7 @@ and under writes, with 0x018 and up still RAZ/WI. Applied with patch -p1 after v
      foreach (unused[i]) begin
        u_ahb.write(unused[i], 32'hffffffff);
        u_ahb.check(unused[i], 32'd0, $sformatf("unused offset 0x%03h", unused[i]));
-@@ -1387,6 +1437,7 @@
+@@ -1462,6 +1512,7 @@
      u_ahb.check(CONFIG, 32'd0, "CONFIG after the unused offsets");
      u_ahb.check(SCRATCH, 32'h5a5aa5a5, "SCRATCH after the unused offsets");
      u_ahb.check(ID, ID_VALUE, "ID after the unused offsets");
@@ -230,7 +230,7 @@ and under writes, with 0x018 and up still RAZ/WI. Applied with patch -p1 after v
      $display("[%0d] unused offsets checked", cycle);
  
      // hsize and the byte address are ignored
-@@ -1438,8 +1489,10 @@
+@@ -1513,8 +1564,10 @@
          u_ahb.check_error(CU_DONE, "CU_DONE read with rst_n low");
          u_ahb.check(SCRATCH, 32'h13579bdf, "SCRATCH during core reset");
          u_ahb.check(STATUS, 32'h00000003, "STATUS during core reset");

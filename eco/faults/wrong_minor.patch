@@ -3,7 +3,7 @@ patched copy that make eco-source writes, so the bench must fail on VERSION.
 
 --- a/build/eco/source/rtl/ciip_regs.sv
 +++ b/build/eco/source/rtl/ciip_regs.sv
-@@ -32,7 +32,7 @@
+@@ -33,7 +33,7 @@
    localparam logic [9:0]  ADDR_VERSION = 10'h005;
    localparam logic [31:0] ID_VALUE     = 32'h4349_4950;
    // Release 1.1: major 1 in [31:16], minor 1 in [15:0]
