@@ -53,8 +53,8 @@ reason = "reserved command bits and the AHB-Lite size, byte address and sequenti
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_config.config_ack", "u_core_config.config_needed", "u_core_config.done_ack", "u_regs.config_request", "u_regs.done_request"]
-reason = "four-phase request and acknowledge levels between the register block and the core, and the core's configuration-needed level, each through a two-flop synchronizer"
+from = ["u_core_config.config_ack", "u_core_config.config_needed", "u_core_config.done_ack", "u_regs.config_request", "u_regs.config_superseded", "u_regs.done_request"]
+reason = "four-phase request and acknowledge levels between the register block and the core, the core's configuration-needed level and the register block's superseded-transfer level, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
