@@ -10,9 +10,9 @@ each part of the floorplan follows from the data flow and the numbers, and how y
 rebuild and check it.
 
 .. image:: ciip_placed.png
-   :alt: Placed layout r13 with the ten SRAMs and the port edges
+   :alt: Placed layout r14 with the ten SRAMs and the port edges
 
-The placed layout r13, drawn by ``make layout-image``.
+The placed layout r14, drawn by ``make layout-image``.
 
 Outline
 -------
@@ -31,11 +31,10 @@ and whole M4 tracks (0.048 um).
 
    * - Quantity
      - Value
-   * - Synthesized cells (RTL 148cfe9)
-     - 106,873 with the 10 SRAMs (106,863 standard cells), of which 17,990
-       registers
+   * - Synthesized cells (RTL 8ad5498)
+     - 105,768, of which 17,994 registers
    * - Cell area with scan flops
-     - 16,167.1 um2
+     - 15,982.5 um2
    * - Macro area (ten SRAMs)
      - 11,539.1 um2
    * - Die
@@ -47,10 +46,10 @@ and whole M4 tracks (0.048 um).
    * - Core less the keep-out
      - 44,740.3 um2
    * - Starting utilization
-     - 61.9% (the next smaller step gives 63.4%)
+     - 61.5% (the next smaller step gives 63.0%)
 
 The outline step (``flow/outline.tcl``) computes this from the netlist at every run
-and prints it in the floorplan log. The figures above are from layout r13. The
+and prints it in the floorplan log. The figures above are from layout r14. The
 outline was frozen with the RTL, and the sign-off limits hold the die to 46,196 um2.
 The estimate before the RTL was 11,000 um2 of cells and a core near 216 x 173 um. The RTL has
 about 47% more cell area than that, which makes each side about 11% longer.
@@ -237,8 +236,8 @@ Output port buffers
 Each output port is driven by a buffer of its own. After global placement and the scan
 stitch, ``flow/port_buffers.tcl`` puts each of these on the free row site nearest its
 pin, clear of the macros, taps and keep-out, and marks it firm and do-not-touch, so
-that no later placement or repair step moves or removes it. In layout r13 the farthest
-stands 4.7 um from its pin, where global placement had left them up to 48 um away
+that no later placement or repair step moves or removes it. In layout r14 the farthest
+stands 4.4 um from its pin, where global placement had left them up to 48 um away
 (r12). A timing model takes each output's delay over its load from the lumped-load
 table of the buffer that drives the port, without the shielding of the wire from the
 buffer to the pin. With the buffers 48 um away the models read up to 52 ps later than
@@ -277,10 +276,10 @@ and last flop.
      - Flops a chain
    * - 0 to 46
      - ``clk``
-     - 361 to 382 (17,889 in all, layout r13)
+     - 364 to 382 (17,892 in all, layout r14)
    * - 47
      - ``hclk``
-     - 101
+     - 102
 
 Clocks
 ------
@@ -328,7 +327,7 @@ and reached 404 to 413 ps of insertion at SS. The tree builder's skew bound is
 average of 51 ohm/um. The tree is built in LVT, and the ECO on the routed database gives
 each of its buffers and inverters the SLVT twin of the same footprint. That took the
 insertion at SS from 368.8 ps (r11) to 317.5 ps (r12) with no change to the wires.
-Layout r13 reads 306.7 ps.
+Layout r14 reads 310.0 ps.
 
 The SRAM clock pins are taken off their nets while the tree is built
 (``flow/clock_tree.tcl``), because the tree builder would otherwise put the macros on a
@@ -340,7 +339,7 @@ then evened out with the macros on it. Hung straight on the nearest leaf net ins
 the macros saw 226 ps of slew and arrived about 90 ps after the registers.
 
 The figures below are measured by ``make clock-figures`` on the routed layout with its
-extracted parasitics (layout r13).
+extracted parasitics (layout r14).
 
 .. list-table::
    :header-rows: 1
@@ -350,17 +349,17 @@ extracted parasitics (layout r13).
      - Skew (ps)
      - Port registers from the mean (ps)
    * - SS
-     - 306.7
-     - 39.2
-     - 11.0
+     - 310.0
+     - 44.1
+     - 11.5
    * - TT
-     - 239.7
-     - 27.2
-     - 10.8
+     - 242.5
+     - 33.0
+     - 9.5
    * - FF
-     - 205.5
-     - 22.1
-     - 11.2
+     - 207.7
+     - 29.3
+     - 10.9
 
 ``scan_en`` reaches 18,003 pins (17,990 scan flops and 13 clock gates) through a
 buffer tree that the placement's repair builds for slew and load.
@@ -372,7 +371,7 @@ The stages after placement repair setup and hold at the slow and the fast corner
 together, with a hold margin of 10 ps. Global routing derates M2 to M5 by 0.25 and M6 by
 0.10 (``flow/global_route.tcl``), since the M6 supply straps already take their tracks
 out of the grid, and a flat derate of 0.25 left 69 gcell edges over capacity, 54 of them
-on M6. With these derates the first global route of layout r13 leaves three gcell edges
+on M6. With these derates the first global route of layout r14 leaves two gcell edges
 over the derated capacity, one track each, and these have free tracks. Detailed routing runs
 on M2 to M6 and leaves M7 free, and antennas are checked and repaired after it.
 
@@ -460,36 +459,37 @@ or holds more than 450 flops.
 matches nothing, an illegal macro, a supply pin on no supply net, an unrouted net, a
 router violation, or negative setup or hold slack in either mode at either corner,
 unless ``signoff/pending`` lists it. From an empty build folder it took about 5 minutes
-on 8 threads on the project's machine for layout r13.
+on 8 threads on the project's machine for layout r14.
 
 The SRAM timing views are typical only, so every slack on an SRAM path is an estimate.
 The run records in ``runs/`` give the placed and routed timing of each run.
 
 .. image:: ciip_routed.png
-   :alt: Routed layout r13
+   :alt: Routed layout r14
 
-The routed layout r13, drawn by ``make routed-image``: the SRAMs outlined and named,
+The routed layout r14, drawn by ``make routed-image``: the SRAMs outlined and named,
 the standard cells, and the M9 VDD straps.
 
 The 1.6 GHz speed grade
 -----------------------
 
 Release 1.2 uses this floorplan unchanged: the same die, keep-out, macros, pins, grid,
-clock tree and routes as release 1.1's layout e1, which is r13 with the ``VERSION``
-change. Only cell flavors differ: the flow's swap step gave the cells of the paths that
-missed setup at 625 ps their SLVT twins (``flow/grade_eco.tcl``, run g1), which have the
-same footprints and pins. Its utilization is therefore e1's, 65% of the core in cells and
-macros (66.1% of the core less the keep-out, as the floorplan check reads it), and 10.44%
-of its cells are SLVT against 3.84% in releases 1.0 and 1.1. ``make grade-check-floorplan``
-runs the floorplan and scan check on its routed layout.
+clock tree and routes as release 1.1's layout e2, which is r14 with the ``VERSION``
+change. The flow's swap step gives the cells of the paths that miss setup at 625 ps
+their SLVT twins (``flow/grade_eco.tcl``), which have the same footprints and pins. On
+e2 one path, from ``nbr_valid`` to the neighbor writer's clock gate, stayed under the
+grade's 6 ps repair margin with every data cell SLVT, and the router's repair on
+extracted wires resized three of its cells and padded hold (run g2). Its utilization is
+e2's to within those cells. ``make grade-check-floorplan`` runs the floorplan and scan
+check on its routed layout.
 
 The low-power grade
 -------------------
 
 Release 1.3 is release 1.1's function at 1.5 GHz for array positions with a
 tighter power budget. It drops into the same position: its die, keep-out, macro
-placement, pins, pin order and grid are r13's, and its frozen table checks the
-pins, pin order, outline and the grid from M7 up against r13's final DEF. Its
+placement, pins, pin order and grid are r14's, and its frozen table checks the
+pins, pin order, outline and the grid from M7 up against r14's final DEF. Its
 netlist is a new synthesis of release 1.1's RTL with the power patches
 (``lp/*.patch``), so placement, tree and routes are its own, built by release
 1.0's flow with the grade's settings (``flow/ciip_lp.mk``) in ``build/lp``.
@@ -506,12 +506,12 @@ after a read.
 
 Every register and macro has one gate at most between the clock root and its
 clock pin. The SRAM gates are placed at their macros' clock pins and take the
-place of the buffers that hang the macros on the register tree in r13
+place of the buffers that hang the macros on the register tree in r14
 (``flow/lp_clock_tree.tcl`` and ``flow/lp_post_cts.tcl``). Each gate's clock input
 is taken from the net, one or two levels above the leaves, that clocks its macro
 nearest the registers' mean arrival, and the gate is an ``ICGx4`` as strong as the
 buffer that it replaces. The read register gates are ordinary gated banks, built
-by the tree builder as the unit gates are. The tree keeps r13's buffer list and
+by the tree builder as the unit gates are. The tree keeps release 1.0's buffer list and
 its SLVT swap, and the repair leaves the clock cells alone.
 
 A gate's enable must meet setup at the gate's own clock arrival, which is a leaf
@@ -524,7 +524,8 @@ The grade's repair on extracted wires (``flow/lp_eco.tcl``) is release 1.0's,
 with its flavor swap for setup, and one more step once setup is met: the cells
 of paths with more than 15 ps of setup slack at both corners take smaller sizes
 of their own flavor, the clock tree's cells kept, and the changed nets are routed
-and repaired again (run l2). No cell changes flavor for power, since leakage is
+and repaired again. On l3 the worst slack after the swap was 15.1 ps, at the step's
+margin, and it resized no cell. No cell changes flavor for power, since leakage is
 1.4% of the power.
 
 ``make lp`` builds the grade's layout, ``make lp-check-routed-floorplan`` runs the

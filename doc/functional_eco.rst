@@ -3,7 +3,7 @@ Release 1.1 functional ECO
 
 Release 1.1 adds the read-only ``VERSION`` register at AHB-Lite offset 0x014,
 which reads 0x00010001 (major 1, minor 1). It is made as a functional ECO on
-the routed layout r13 of release 1.0, so that the signed-off placement, clock
+the routed layout r14 of release 1.0, so that the signed-off placement, clock
 tree, pins and wiring stay as they are. The interface document, section
 Registers, gives the register map of each release.
 
@@ -48,24 +48,28 @@ synthesis into the routed database:
    and constraints of release 1.0.
 2. ``make eco-edits`` runs ``scripts/eco_cones.py``. It hashes every net of
    the release 1.0 synthesis, the new synthesis and the routed netlist of
-   r13 by structure, with registers, macros and ports as leaves, buffers
+   r14 by structure, with registers, macros and ports as leaves, buffers
    passed through and inverter pairs removed. For each register input in
    ``eco/version_points.txt`` it walks the new synthesis back from the
    register and stops at every net that the routed netlist already has. The
    cells on the way are the new cells, and the script writes them, their nets
    and the moved register inputs as an edit list.
-3. ``make eco-layout`` runs ``flow/functional_eco.tcl`` on r13's final
+3. ``make eco-layout`` runs ``flow/functional_eco.tcl`` on r14's final
    database. It creates the new cells and nets, moves ``D`` of the two
    ``hrdata`` registers to the new cones, and removes the gates that then
    drive nothing. Each new cell takes the nearest run of filler cells to the
-   cells that it connects to, so no cell of r13 moves. The rest of the freed
+   cells that it connects to, so no cell of r14 moves. The rest of the freed
    sites get new filler cells.
 4. The script destroys the wires of every net whose pins changed and routes
    those nets alone. The router otherwise moves neighbouring nets to clear its
    own violations, and holding them as ``dont_touch`` does not stop it. So
    the wires of all other nets within 10 um of the changed cells are copied
    into special wires for the routing step, and given back afterwards. A
-   check of the whole layout by the router then has to find no violation.
+   check of the whole layout by the router then looks for violations. A held
+   wire can hide one, such as the line end of a held net beside a new wire
+   (7 on M2 on r14), so where the check finds any the router runs once more
+   with every net free, and a second check has to find none. That repair
+   moved 10 nets that the change did not touch.
 5. ``make eco`` writes the final database, DEF, netlist, parasitics and the
    merged GDS in ``build/eco/flow``.
 
@@ -73,8 +77,8 @@ The change points are derived from the RTL patch: the read multiplexer feeds
 only ``hrdata``, and 0x00010001 has ones in bits 0 and 16, so only the next
 state of ``hrdata[0]`` and ``hrdata[16]`` changes. The script stops if either
 point does not differ from release 1.0's synthesis. Flat synthesis of the
-patched RTL differs in structure from release 1.0's synthesis at 16,652
-register and port inputs, so the script cannot find the change points by
+patched RTL differs in structure from release 1.0's synthesis at 16,772
+register, macro and port inputs, so the script cannot find the change points by
 structure alone. The equivalence check proves that the two points are enough.
 
 Bounds of the change
@@ -89,28 +93,29 @@ The edit list gives the bounds that ``signoff/ciip_eco1.toml`` holds as goals:
      - Bound
      - Derivation
    * - Cells added
-     - 25
-     - The cells of the two new cones that r13 lacks
+     - 33
+     - The cells of the two new cones that r14 lacks
    * - Cells removed
      - 6
-     - The AO221, AO32 and AO332 gates that drove the two ``D`` pins and
+     - The AO222, AO221, AO32 and AO332 gates that drove the two ``D`` pins and
        drive nothing after the change, listed under ``except`` of the frozen
        table
    * - Cells moved or resized
      - 0
      - New cells take only filler sites
    * - Nets rerouted
-     - 81
-     - The 25 nets of the new cells, the 50 nets of r13 that gain or lose a
-       pin, and the 6 output nets of the removed gates
+     - 101
+     - The 33 nets of the new cells, the 52 nets of r14 that gain or lose a
+       pin, the 6 output nets of the removed gates, and the 10 nets that the
+       repair beside held wires moved
 
 Filler cells are not counted by the sign-off command's frozen check. The
-change removes 93 filler cells and adds 31.
+change removes 119 filler cells and adds 30.
 
 Checks of release 1.1
 ---------------------
 
-Release 1.1 is judged on its own layout, e1, with the same limits as release
+Release 1.1 is judged on its own layout, e2, with the same limits as release
 1.0:
 
 .. list-table::
@@ -121,16 +126,16 @@ Release 1.1 is judged on its own layout, e1, with the same limits as release
      - Reads
    * - Sign-off command, every check
      - ``signoff run signoff/ciip_eco1.toml``
-     - The patched RTL and bench, the patched synthesis, e1's DEF and GDS,
-       r13's final DEF as the frozen start
+     - The patched RTL and bench, the patched synthesis, e2's DEF and GDS,
+       r14's final DEF as the frozen start
    * - Own checks (SLVT share, clock figures, scan shift, four-state reset,
        views)
      - ``make eco-own-checks``
-     - e1's final DEF, parasitics and netlist, the patched RTL, the views in
+     - e2's final DEF, parasitics and netlist, the patched RTL, the views in
        ``build/eco/views``
    * - Equivalence with the patched RTL
      - ``make eco-equivalence``
-     - e1's final netlist, with the middle netlists of the patched synthesis as
+     - e2's final netlist, with the middle netlists of the patched synthesis as
        hints
    * - Stand-alone constraints against the sign-off run
      - ``make eco-check-handoff-sdc``
@@ -140,7 +145,7 @@ Release 1.1 is judged on its own layout, e1, with the same limits as release
      - ``build/eco/source``
 
 ``make signoff`` runs all but the bench targets, which the sign-off command's
-bench and fault checks cover, after the same checks of release 1.0 on r13.
+bench and fault checks cover, after the same checks of release 1.0 on r14.
 ``make ci`` runs the design and bench checks of ``signoff/ciip_eco1.toml`` and
-``make eco-sim-fault``. The scan chains of e1 are those of r13: the change
+``make eco-sim-fault``. The scan chains of e2 are those of r14: the change
 moves only ``D`` of two scan flops, so every chain keeps its order.

@@ -259,8 +259,8 @@ read waits and holds the bus until ``clk`` runs again or ``hresetn`` ends
 it. An ERROR response is the usual two
 cycles, ``hreadyout`` 0 then 1 with ``hresp`` 1 in both.
 
-The table gives the register map of release 1.1. Release 1.0 (commit 4084c07,
-layout r13) has the same map without ``VERSION``, so in release 1.0 offset
+The table gives the register map of release 1.1. Release 1.0 (layout r14) has
+the same map without ``VERSION``, so in release 1.0 offset
 0x014 is RAZ/WI like the other unused offsets.
 
 .. list-table::

@@ -32,19 +32,19 @@ endef
 
 .PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
 
-# Release 1.0: layout r13
+# Release 1.0: layout r14
 signoff-1.0: final
 	$(call release_signoff,ciip,views,own-checks-on-views,signoff/ciip.toml,check-handoff-sdc)
 
-# Release 1.1: the functional ECO on r13, layout e1
+# Release 1.1: the functional ECO on r14, layout e2
 signoff-1.1: eco
 	$(call release_signoff,ciip_eco1,eco-views,eco-own-checks-on-views eco-equivalence,signoff/ciip_eco1.toml,eco-check-handoff-sdc)
 
-# Release 1.2: the 1.6 GHz speed grade, layout g1
+# Release 1.2: the 1.6 GHz speed grade, layout g2
 signoff-1.2: grade
 	$(call release_signoff,ciip_1g6,grade-views,grade-own-checks-on-views grade-check-floorplan grade-equivalence,signoff/ciip_1g6.toml,grade-check-handoff-sdc)
 
-# Release 1.3: the low-power grade, layout l2, with r13 for its frozen check
+# Release 1.3: the low-power grade, layout l3, with r14 for its frozen check
 signoff-1.3: final lp
 	$(call release_signoff,ciip_lp,lp-views,lp-own-checks-on-views lp-check-routed-floorplan lp-equivalence,signoff/ciip_lp.toml,lp-after-signoff)
 

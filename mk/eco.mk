@@ -83,7 +83,7 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_BUILD)/hashes/layout
 
 # Final database, DEF, netlist, parasitics and the merged GDS of the change. The target
 # adds to the flow's repair stage of the same name, so make eco runs both ECO stages:
-# the repair on extracted wires of r13 and the functional change on its final layout.
+# the repair on extracted wires of r14 and the functional change on its final layout.
 eco: $(ECO_RESULTS)/6_final.gds
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb

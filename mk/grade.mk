@@ -32,17 +32,18 @@ GRADE_STAGES = synth floorplan place cts grt route eco final routed-checks
 $(addprefix grade-,$(GRADE_STAGES)): grade-%: grade-source
 	$(MAKE) --no-print-directory $* $(GRADE_VARIABLES)
 
-# The grade's layout: release 1.1's routed layout e1, timed at the grade's period, with the
-# cells of the paths that miss setup by the swap margin given their SLVT twins. A twin has
-# the same footprint and pins, so the placement, tree, grid and routes stay e1's. The
-# synthesized netlist is release 1.1's, since the analysis of r13 at 625 ps found no class
-# that needs other cones (runs/ holds it).
+# The grade's layout: release 1.1's routed layout e2, timed at the grade's period, with the
+# cells of the paths that miss setup by the swap margin given their SLVT twins, and the
+# router's repair on what the swap leaves under the repair margin. A twin has the same
+# footprint and pins, so the placement, tree, grid and routes stay e2's but for that repair.
+# The synthesized netlist is release 1.1's, since the analysis of r13 at 625 ps (run a1)
+# found no class that needs other cones.
 GRADE_LAYOUT = $(GRADE_BUILD)/layout
 GRADE_RESULTS = $(GRADE_LAYOUT)/results/asap7/ciip/base
 GRADE_REPORTS = $(GRADE_LAYOUT)/reports/asap7/ciip/base
 GRADE_START = $(ECO_RESULTS)/6_final.odb
 # The grade's settings are given to its own flow calls alone. A target-specific variable
-# would also reach the stages of r13 and e1 that make builds on the way.
+# would also reach the stages of r14 and e2 that make builds on the way.
 GRADE_LAYOUT_CONFIG = flow/ciip_1g6.mk
 GRADE_STAGE_FILES = $(GRADE_START) $(ECO_RESULTS)/1_2_yosys.v flow/grade_eco.tcl flow/eco_vt_swap.tcl tools/eco_repair.tcl \
   flow/config.mk flow/ciip_1g6.mk flow/backend.mk $(GRADE_CONSTRAINTS)

@@ -1,7 +1,7 @@
 # Release 1.3: the low-power grade of release 1.1 at 1.5 GHz, in a build folder of its own
 #
 # The grade's RTL is release 1.1's copy of rtl/ and tb/ with the power patches (lp/*.patch)
-# applied after the VERSION patches. Its layout is a new one on layout r13's footprint: the
+# applied after the VERSION patches. Its layout is a new one on layout r14's footprint: the
 # rules of release 1.0's flow run again with the grade's constraints, settings and folders
 # given on make's command line (make lp-synth, lp-place, lp-final and so on).
 

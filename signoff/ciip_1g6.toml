@@ -5,15 +5,15 @@ design = "grade/design.json"
 grade = "build/g6/layout/results/asap7/ciip/base"
 start = "build/flow/results/asap7/ciip/base/6_final.def"
 
-# Release 1.1's synthesized netlist, and the grade's layout: release 1.1's layout e1 with
-# the paths that miss setup at 625 ps in SLVT
+# Release 1.1's synthesized netlist, and the grade's layout: release 1.1's layout e2 with
+# the paths that miss setup at 625 ps in SLVT and repaired where that is not enough
 [files]
 synth = "$grade/1_2_yosys.v"
 def = "$grade/6_final.def"
 gds = "$grade/6_final.gds"
 
 # Drop-in for release 1.0's array position: the die, pins, pin order and the grid from M7
-# up (M7 via pads, M8 and M9 straps, the vias between them) of layout r13
+# up (M7 via pads, M8 and M9 straps, the vias between them) of layout r14
 [frozen]
 start = "$start"
 keep = ["pins", "pin_order", "outline"]

@@ -5,13 +5,13 @@ design = "eco/design.json"
 eco = "build/eco/flow/results/asap7/ciip/base"
 start = "build/flow/results/asap7/ciip/base/6_final.def"
 
-# The patched RTL synthesized, and the layout of the functional ECO on layout r13
+# The patched RTL synthesized, and the layout of the functional ECO on layout r14
 [files]
 synth = "$eco/1_2_yosys.v"
 def = "$eco/6_final.def"
 gds = "$eco/6_final.gds"
 
-# Release 1.0's routed layout r13, which the change starts from
+# Release 1.0's routed layout r14, which the change starts from
 [frozen]
 start = "$start"
 keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]

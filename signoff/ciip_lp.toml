@@ -5,14 +5,14 @@ design = "lp/design.json"
 lp = "build/lp/flow/results/asap7/ciip/base"
 start = "build/flow/results/asap7/ciip/base/6_final.def"
 
-# The grade's RTL synthesized, and its own layout on layout r13's footprint
+# The grade's RTL synthesized, and its own layout on layout r14's footprint
 [files]
 synth = "$lp/1_2_yosys.v"
 def = "$lp/6_final.def"
 gds = "$lp/6_final.gds"
 
 # Drop-in for release 1.0's array position: the die, pins, pin order and the grid from M7
-# up (M7 via pads, M8 and M9 straps, the vias between them) of layout r13
+# up (M7 via pads, M8 and M9 straps, the vias between them) of layout r14
 [frozen]
 start = "$start"
 keep = ["pins", "pin_order", "outline"]
