@@ -54,3 +54,8 @@ s17,148cfe9 with the VERSION and power patches,make signoff-1.3 with the release
 s18,148cfe9,make signoff-1.0: r13 (release 1.0) with the release bars from a clean clone of e947a5a,signoff,16.0,0,9.8,,0,123654,17873.6,240.3 x 192.24,65.4,s18_release_targets_from_e947a5a.rst
 s19,148cfe9 with the VERSION patch,make signoff-1.1: e1 (release 1.1) with the release bars from a clean clone of e947a5a,signoff,16.0,0,9.8,,0,123673,17875.3,240.3 x 192.24,65.4,s18_release_targets_from_e947a5a.rst
 s20,148cfe9 with the VERSION patch,make signoff-1.2: g1 (release 1.2) at 625 ps with the release bars from a clean clone of e947a5a,signoff,8.8,0,9.8,,0,123673,17875.3,240.3 x 192.24,65.4,s18_release_targets_from_e947a5a.rst
+r14,8ad5498,release 1.0's flow on the mended RTL,synth,,,,,,105768,25961.2,,,r14_mended_rtl.rst
+r14,8ad5498,release 1.0's flow on the mended RTL,eco,15.1,0,9.7,2 edges over derated capacity after the first global route,0,,,240.3 x 192.24,61.5 start,r14_mended_rtl.rst
+e2,8ad5498 with the VERSION patch,release 1.1: functional ECO on r14 with the repair beside held wires,eco,,,,,0,,,240.3 x 192.24,,r14_mended_rtl.rst
+g2,8ad5498 with the VERSION patch,release 1.2: flavor swap on e2 at 625 ps and the repair under 6 ps,eco,3.5,0,9.7,,0,,,240.3 x 192.24,,r14_mended_rtl.rst
+l3,8ad5498 with the VERSION and power patches,release 1.3: release 1.0's flow with the grade's settings and downsizing,eco,15.1,0,10.1,,0,,,240.3 x 192.24,,r14_mended_rtl.rst
