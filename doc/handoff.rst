@@ -18,30 +18,30 @@ the layout that signed off, and the sign-off command compares them with the ones
 top. The layout, netlist and parasitics are too large to commit, so rebuild them with
 ``make final`` and ``make views``.
 
-These are the views of release 1.0, layout r13. Release 1.1 (layout e1, the
+These are the views of release 1.0, layout r14. Release 1.1 (layout e2, the
 functional ECO that adds the ``VERSION`` register) has the same views, written by
 ``make eco-views`` into ``build/eco/views``. Its abstract, timing models and six
 constraint files are committed in ``views/1.1/`` and compared with rebuilt ones by its
-own sign-off configuration. Its pins, outline and clock tree are those of r13. Its
+own sign-off configuration. Its pins, outline and clock tree are those of r14. Its
 abstract's obstructions follow the rerouted wires in the register block, and its models
 were written from the ECO layout's own extraction, so both differ from release 1.0's in
 small amounts. Use the views of the release that you integrate.
 
-Release 1.2, the 1.6 GHz speed grade (layout g1), is release 1.1's layout with the
-cells of the paths that missed setup at 625 ps in SLVT. ``make grade-views`` writes its
+Release 1.2, the 1.6 GHz speed grade (layout g2), is release 1.1's layout with the
+cells of the paths that missed setup at 625 ps in SLVT, and three cells resized and 65
+hold buffers added by the repair of the one path that the swap left short. ``make grade-views`` writes its
 views into ``build/g6/views``, and its abstract, timing models and six constraint files
 (with the 625 ps clock) are committed in ``views/1.2/`` and compared with rebuilt ones
-by its sign-off configuration. Its abstract is byte for byte release 1.1's, since a
-change of flavor moves no pin, obstruction or wire, so both grades fill one array
-position with one abstract and one chip grid. Its timing models and constraints are its
-own. Its clock tree is release 1.1's, so the clock figures below hold for all three
-releases.
+by its sign-off configuration. Its pins, outline and grid are release 1.1's and its
+obstructions differ only around the repaired cells, so both grades fill one array
+position with one chip grid. Its timing models and constraints are its own. Its clock
+tree is release 1.1's, so the clock figures below hold for releases 1.0 to 1.2.
 
-Release 1.3, the low-power grade (layout l2), is a layout of its own at 1.5 GHz, with a
+Release 1.3, the low-power grade (layout l3), is a layout of its own at 1.5 GHz, with a
 clock gate on each SRAM and on each SRAM wrapper's read register. ``make lp-views``
 writes its views into ``build/lp/views``, and its abstract, timing models and six
 constraint files are committed in ``views/1.3/`` and compared with rebuilt ones by its
-sign-off configuration. Its pins, pin order, outline and grid from M7 up are r13's, as
+sign-off configuration. Its pins, pin order, outline and grid from M7 up are r14's, as
 its frozen check shows, so it fills the same array position. Its abstract's
 obstructions, timing models and clock tree are its own; the README gives its clock
 figures.
@@ -111,7 +111,7 @@ block's own constraints take that point from the sign-off command's
 ``at_mean_arrival``, which picks the register clock pin nearest the mean arrival once
 the tree is built and gives it to every port delay as ``-reference_pin``. Sign-off
 times each mode and corner in a session of its own with that corner's Liberty alone,
-so ``at_mean_arrival`` picks a pin for each corner. On layout r13 it picks a different
+so ``at_mean_arrival`` picks a pin for each corner. On layout r14 it picks a different
 pin at each corner, the same in both modes:
 
 .. list-table::
@@ -122,13 +122,13 @@ pin at each corner, the same in both modes:
      - TT
      - FF
    * - ``clk``
-     - ``u_engine.u_lanes.tap_bottom_left[1][3]$_DFFE_PP_/CLK``
-     - ``u_engine.u_intra_satd.stage_c_q[8][5]$_DFFE_PP_/CLK``
-     - ``u_engine.u_lanes.g_lane[2].u_lane.tap_q[0][5]$_DFF_P_/CLK``
+     - ``u_engine.u_scheduler.issue_y0[1]$_DFFE_PP_/CLK``
+     - ``u_inter_writer.tile1_high[52]$_DFFE_PP_/CLK``
+     - ``u_engine.u_weight.pair_sum[1]$_DFFE_PP_/CLK``
    * - ``hclk``
-     - ``u_regs.u_ack_sync.sync_second[2]$_DFF_P_/CLK``
-     - ``u_regs.hrdata[14]$_SDFFE_PP0P_/CLK``
-     - ``u_regs.hrdata[25]$_SDFFE_PP0P_/CLK``
+     - ``u_regs.scratch[5]$_SDFFE_PP0P_/CLK``
+     - ``u_regs.scratch[27]$_SDFFE_PP0P_/CLK``
+     - ``u_regs.scratch[6]$_SDFFE_PP0P_/CLK``
 
 No single register times like all three ``clk`` pins. With one file for each mode and
 one pin for each clock, the ``clk`` port slacks lay up to 2.22 ps from sign-off's
@@ -139,8 +139,8 @@ OpenROAD session for each mode and corner. Each session reads the routed block (
 final netlist, the kit's Liberty of that corner and the SRAM models), then the
 parasitics, then the block's constraints with the tree built. The pin depends on the
 clock arrivals alone, so these sessions read only the clock nets' parasitics, which a
-shorter session for each mode first copies out of the views' SPEF (649 nets on layout
-r13). The six sessions run side by side. ``make views`` then writes each corner's pins
+shorter session for each mode first copies out of the views' SPEF (989 nets on layout
+r14). The six sessions run side by side. ``make views`` then writes each corner's pins
 into the port delays in place of the call. The first line of each file names the
 mode, the corner, the generator and the layout's netlist with its checksum.
 
@@ -220,9 +220,9 @@ cell delays but not to the checks. The models were compared against the block in
 exactly that way.
 
 An input's hold arc is large at every corner because data is captured at the end of
-the block's clock tree. In the SS model of layout r13, data must stay up to 226 ps
-after the ``clk`` edge at the stream ports and up to 257 ps at the scan inputs, at the
-largest slews of the tables (163 and 162 ps in the FF model). The top's clock to
+the block's clock tree. In the SS model of layout r14, data must stay up to 225 ps
+after the ``clk`` edge at the stream ports and up to 238 ps at the scan inputs, at the
+largest slews of the tables (155 and 162 ps in the FF model). The top's clock to
 the three instances must therefore be balanced with the block's insertion delay,
 as the Tuskegee-CIIP floorplan and clocking guide, section Clocks, describes.
 
@@ -288,7 +288,7 @@ Both clocks enter on the pins that the section Pins gives, and each has a tree o
 its own inside the block. Balance the chip's clock to the three instances against
 the block's insertion delay, so that the stream registers of neighboring
 instances and of the decoder pipe see the same edge. The figures below are from
-layout r13, measured on its extracted parasitics by ``make clock-figures`` for
+layout r14, measured on its extracted parasitics by ``make clock-figures`` for
 ``clk``.
 
 .. list-table::
@@ -300,22 +300,22 @@ layout r13, measured on its extracted parasitics by ``make clock-figures`` for
      - Skew (ps)
      - Stream registers from the mean (ps)
    * - SS
-     - 306.7
-     - 294.8
-     - 39.2
-     - 11.0
+     - 310.0
+     - 293.8
+     - 44.1
+     - 11.5
    * - TT
-     - 239.7
-     - 228.7
-     - 27.2
-     - 10.8
+     - 242.5
+     - 227.7
+     - 33.0
+     - 9.5
    * - FF
-     - 205.5
-     - 194.6
-     - 22.1
-     - 11.2
+     - 207.7
+     - 192.8
+     - 29.3
+     - 10.9
 
-Sign-off run s5 read a mean latency of 271 ps and a skew of 25.8 ps at SS. Balance
+Sign-off run s21 read a mean latency of 271 ps and a skew of 29.4 ps at SS. Balance
 to the mean arrival, since the port budgets count from it. ``hclk`` has a short tree
 of its own at the register block.
 
@@ -380,8 +380,8 @@ clocks. The ports are ``scan_in[47:0]``, ``scan_out[47:0]`` and ``scan_en``.
      - ``ciip_top_shift_SS.sdc``, ``_TT``, ``_FF``
 
 The ASAP7 scan flop has only an inverted output, so a chain inverts a pattern when
-its length is odd. In layout r13 chains 0 to 46 hold 361 to 382 flops
-(17,889 in all) and chain 47 holds 101. ``build/flow/results/asap7/ciip/base/scan_chains.tsv``
+its length is odd. In layout r14 chains 0 to 46 hold 364 to 382 flops
+(17,892 in all) and chain 47 holds 102. ``build/flow/results/asap7/ciip/base/scan_chains.tsv``
 lists each chain's clock, length, first flop and last flop. Tie ``scan_en`` to 0
 outside test. Scan capture is not constrained, and no test patterns are delivered.
 

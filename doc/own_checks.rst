@@ -47,11 +47,11 @@ missing file. For example, you can check a placed design before routing:
      CLOCK_LAYOUT=build/flow/results/asap7/ciip/base/3_place.def
 
 Each release runs the same checks on its own layout: ``make eco-own-checks``
-on release 1.1's layout e1, with the four-state run on its patched RTL and
-final netlist, and ``make grade-own-checks`` on release 1.2's layout g1, with
+on release 1.1's layout e2, with the four-state run on its patched RTL and
+final netlist, and ``make grade-own-checks`` on release 1.2's layout g2, with
 the four-state run on the grade's RTL copy and final netlist and the clock
 figures read with the grade's constraints (``CLOCK_SDC``), and ``make
-lp-own-checks`` on release 1.3's layout l2 in the same way. The scan shift run also
+lp-own-checks`` on release 1.3's layout l3 in the same way. The scan shift run also
 counts each SRAM's clock edges and fails when a macro gets none, so a gate shut in
 shift is caught (``make lp-scan-gate-fault`` shows it on a copy of the grade's netlist
 with one SRAM gate tied shut). ``make lp-gate-enables`` times every clock gate's enable
@@ -272,9 +272,9 @@ that arc at SS. ``FAULT_CORNER``, ``FAULT_PORT`` and ``FAULT_ARC`` (``setup``,
 upward, so choose an arc whose model does not already read more than 1 ps
 below the block.
 
-On layout r13 ``make check-views`` passed with the worst arcs 4.04, 3.27 and
-3.02 ps off at SS, TT and FF, each a clock-to-output arc at the highest load,
-and ``make check-views-fault`` passed. On layout r12, with the port buffers up
+On layout r14 ``make check-views`` passed with the worst arcs 4.12, 3.29 and 2.99 ps
+off at SS, TT and FF (run s21), and ``make check-views-fault`` passed on layout
+r13. On layout r12, with the port buffers up
 to 48 um from their pins and the tables unclipped, the same check failed on
 the clock-to-output arcs of 239 outputs, by up to 51.6 ps at SS.
 

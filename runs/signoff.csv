@@ -1,20 +1,20 @@
 name,figure,value
-ciip,bench_block_period_cycles,71.4
-ciip,bench_cycles,3552
+ciip,bench_block_period_cycles,72
+ciip,bench_cycles,4829
 ciip,bench_latency_cycles,53
-ciip,cell_area_um2,17873.6
+ciip,cell_area_um2,17772.9
 ciip,core_area_um2,45265.7
 ciip,die_area_um2,46195.3
-ciip,excepted_endpoints,172
+ciip,excepted_endpoints,176
 ciip,exceptions,14
-ciip,hold_slack_ns,0.009845
+ciip,hold_slack_ns,0.009691
 ciip,max_delays_ns,0.666
 ciip,period_ns,0.666
-ciip,power_mw,99.5322
-ciip,setup_slack_ns,0.015986
-ciip,synth_cells,106863
-ciip,timed_endpoints,74578
-ciip,wire_length_um,833282
+ciip,power_mw,96.0352
+ciip,setup_slack_ns,0.018002
+ciip,synth_cells,105758
+ciip,timed_endpoints,74594
+ciip,wire_length_um,797805
 ciip_1g6,bench_block_period_cycles,71.4
 ciip_1g6,bench_cycles,3556
 ciip_1g6,bench_latency_cycles,53
