@@ -31,22 +31,22 @@ ciip_1g6,setup_slack_ns,0.0088
 ciip_1g6,synth_cells,106040
 ciip_1g6,timed_endpoints,74578
 ciip_1g6,wire_length_um,833581
-ciip_eco1,bench_block_period_cycles,71.4
-ciip_eco1,bench_cycles,3552
+ciip_eco1,bench_block_period_cycles,72
+ciip_eco1,bench_cycles,4829
 ciip_eco1,bench_latency_cycles,53
-ciip_eco1,cell_area_um2,17875.3
+ciip_eco1,cell_area_um2,17775.4
 ciip_eco1,core_area_um2,45265.7
 ciip_eco1,die_area_um2,46195.3
-ciip_eco1,excepted_endpoints,172
+ciip_eco1,excepted_endpoints,176
 ciip_eco1,exceptions,14
-ciip_eco1,hold_slack_ns,0.009845
+ciip_eco1,hold_slack_ns,0.009691
 ciip_eco1,max_delays_ns,0.666
 ciip_eco1,period_ns,0.666
-ciip_eco1,power_mw,99.5325
-ciip_eco1,setup_slack_ns,0.015986
-ciip_eco1,synth_cells,106040
-ciip_eco1,timed_endpoints,74578
-ciip_eco1,wire_length_um,833581
+ciip_eco1,power_mw,96.0361
+ciip_eco1,setup_slack_ns,0.018002
+ciip_eco1,synth_cells,106935
+ciip_eco1,timed_endpoints,74594
+ciip_eco1,wire_length_um,798271
 ciip_lp,bench_block_period_cycles,71.4
 ciip_lp,bench_cycles,3552
 ciip_lp,bench_latency_cycles,53
