@@ -15,22 +15,22 @@ ciip,setup_slack_ns,0.018002
 ciip,synth_cells,105758
 ciip,timed_endpoints,74594
 ciip,wire_length_um,797805
-ciip_1g6,bench_block_period_cycles,71.4
-ciip_1g6,bench_cycles,3556
+ciip_1g6,bench_block_period_cycles,72
+ciip_1g6,bench_cycles,4837
 ciip_1g6,bench_latency_cycles,53
-ciip_1g6,cell_area_um2,17875.3
+ciip_1g6,cell_area_um2,17778
 ciip_1g6,core_area_um2,45265.7
 ciip_1g6,die_area_um2,46195.3
-ciip_1g6,excepted_endpoints,172
+ciip_1g6,excepted_endpoints,176
 ciip_1g6,exceptions,14
-ciip_1g6,hold_slack_ns,0.009845
+ciip_1g6,hold_slack_ns,0.009691
 ciip_1g6,max_delays_ns,0.625
 ciip_1g6,period_ns,0.625
-ciip_1g6,power_mw,106.091
-ciip_1g6,setup_slack_ns,0.0088
-ciip_1g6,synth_cells,106040
-ciip_1g6,timed_endpoints,74578
-ciip_1g6,wire_length_um,833581
+ciip_1g6,power_mw,102.32
+ciip_1g6,setup_slack_ns,0.000663
+ciip_1g6,synth_cells,106935
+ciip_1g6,timed_endpoints,74594
+ciip_1g6,wire_length_um,798325
 ciip_eco1,bench_block_period_cycles,72
 ciip_eco1,bench_cycles,4829
 ciip_eco1,bench_latency_cycles,53
