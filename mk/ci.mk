@@ -48,10 +48,10 @@ signoff-1.2: grade
 signoff-1.3: final lp
 	$(call release_signoff,ciip_lp,lp-views,lp-own-checks-on-views lp-check-routed-floorplan lp-equivalence,signoff/ciip_lp.toml,lp-after-signoff)
 
-# The four releases one after another, each with its own checks. Each from a clean clone
-# of commit e947a5a, the targets took 76, 65, 68 (runs s18 to s20) and 85 minutes (run
-# s17, with CI beside it), most of it in the sign-off runs, with 26 to 35 GB of memory in
-# use at the peak, so they do not run side by side; the four take about 4 h 53 min.
+# The four releases one after another, each with its own checks. Each from a clean clone,
+# the targets took 68, 74, 71 and 72 minutes (runs s21 to s24), most of it in the sign-off
+# runs, with about 32 GB of memory in use at the peak, so they do not run side by side;
+# the four take about 4 h 45 min.
 signoff:
 	@status=0; \
 	for release in 1.0 1.1 1.2 1.3; do $(MAKE) --no-print-directory signoff-$$release || status=1; done; \

@@ -47,19 +47,19 @@ ciip_eco1,setup_slack_ns,0.018002
 ciip_eco1,synth_cells,106935
 ciip_eco1,timed_endpoints,74594
 ciip_eco1,wire_length_um,798271
-ciip_lp,bench_block_period_cycles,71.4
-ciip_lp,bench_cycles,3552
+ciip_lp,bench_block_period_cycles,72
+ciip_lp,bench_cycles,4829
 ciip_lp,bench_latency_cycles,53
-ciip_lp,cell_area_um2,17680.6
+ciip_lp,cell_area_um2,17978.3
 ciip_lp,core_area_um2,45265.7
 ciip_lp,die_area_um2,46195.3
-ciip_lp,excepted_endpoints,172
+ciip_lp,excepted_endpoints,176
 ciip_lp,exceptions,14
-ciip_lp,hold_slack_ns,0.010223
+ciip_lp,hold_slack_ns,0.010004
 ciip_lp,max_delays_ns,0.666
 ciip_lp,period_ns,0.666
-ciip_lp,power_mw,64.0779
-ciip_lp,setup_slack_ns,0.016899
-ciip_lp,synth_cells,107749
-ciip_lp,timed_endpoints,74618
-ciip_lp,wire_length_um,810617
+ciip_lp,power_mw,59.6492
+ciip_lp,setup_slack_ns,0.019396
+ciip_lp,synth_cells,105957
+ciip_lp,timed_endpoints,74634
+ciip_lp,wire_length_um,807243
