@@ -35,7 +35,7 @@ overlap a 32 GB swap file was added to the machine. s23 and s24 overlapped by
      - 31.7 GB
      - ``SIGNOFF PASS ciip: 29 passed``
    * - s22
-     - ``signoff-1.1``, a138e46
+     - ``signoff-1.1``, d7769aa
      - 74 min 3 s
      - 32.1 GB
      - ``SIGNOFF PASS ciip_eco1: 31 passed``
@@ -108,7 +108,7 @@ The own checks beside it and the comparison of the stand-alone constraints after
 Run s22: release 1.1 on layout e2
 ---------------------------------
 
-Commit a138e46. r14 and then e2 were built in the clone: the patched synthesis gave 106,945 cells and e2 holds 123,207 placed. Its frozen check against r14 found 33 cells added, 6 removed, none moved or resized and 101 nets rerouted, each at its bound, and the equivalence check proved e2's final netlist equal to the patched RTL. Every figure equals r14's but the scan shift setup, +472.2 ps, and the cell counts. The fault check showed the bench failing on the wrong minor field.
+Commit d7769aa. r14 and then e2 were built in the clone: the patched synthesis gave 106,945 cells and e2 holds 123,207 placed. Its frozen check against r14 found 33 cells added, 6 removed, none moved or resized and 101 nets rerouted, each at its bound, and the equivalence check proved e2's final netlist equal to the patched RTL. Every figure equals r14's but the scan shift setup, +472.2 ps, and the cell counts. The fault check showed the bench failing on the wrong minor field.
 
 Among the sign-off run's lines, with its verdict::
 
