@@ -354,12 +354,16 @@ reset. Partners drop any beat that they were holding.
 
 ``nbr_ready`` rises at the third ``clk`` edge after ``rst_n`` rises, or at
 the fourth if the reset synchronizer resolves late, and a header is taken
-from the next edge on. ``cmd_ready`` stays 0 until the configuration lands,
-about five ``clk`` cycles after ``rst_n`` rises. After a ``CONFIG`` write made
-during the reset it lands about seven ``hclk`` cycles after ``rst_n`` rises,
-because the transfer that was open through the reset carries the earlier value
-and the written one is sent after it. The first command is taken in the first
-cycle that ``cmd_ready`` is 1. ``CU_DONE`` returns to 0.
+from the next edge on. ``cmd_ready`` stays 0 until the configuration lands:
+within 6 ``hclk`` cycles after ``rst_n`` rises (at most 4 ``hclk`` plus 7
+``clk`` cycles, the most after the shortest reset), if
+``STATUS``.CONFIG_PENDING was 0 when ``rst_n`` fell and ``CONFIG`` is not
+written until ``cmd_ready`` rises; otherwise within 15 ``hclk`` cycles (at
+most 11 ``hclk`` plus 15 ``clk`` cycles) after the later of ``rst_n`` rising
+and the data phase of the last ``CONFIG`` write, since a transfer then open
+may carry an earlier value and the last one is sent after it. The first
+command is taken in the first cycle that ``cmd_ready`` is 1. ``CU_DONE``
+returns to 0.
 
 While ``STATUS``.CORE_RESET is 1, a read of ``CU_DONE`` gets an ERROR
 response, and a read already waiting for the core is ended with ERROR. The
