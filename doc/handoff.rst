@@ -344,10 +344,10 @@ Resets
 At power-on, hold both low with both clocks running, release ``hresetn`` first and
 ``rst_n`` afterwards, as the testbench does (eight ``clk`` cycles low, then
 ``hresetn``, then ``rst_n``). The core then asks the register block for its
-configuration, and ``cmd_ready`` rises once the configuration lands, about four
-``hclk`` cycles after the core leaves reset. Either reset can also be pulsed alone
-later. The interface document, section Resets, gives what each reset does at the
-ports and how every stream partner restarts.
+configuration, and ``cmd_ready`` rises once the configuration lands, within the
+bound that the interface document, section Resets, gives. Either reset can also be
+pulsed alone later. That section gives what each reset does at the ports and how
+every stream partner restarts.
 
 Registers
 ---------
