@@ -264,7 +264,8 @@ release 1.2. How the grade was then built is in the records of runs a1 and g1.
      - Covered by
    * - G1
      - The reconstruction loop ties the block period to the latency one for
-       one (53 and 71.4 cycles at r13), so an RTL change that adds a cycle
+       one (53 and 72.0 cycles in the bench's ``workload`` run, 8x8 CUs with
+       eight modes that all fuse), so an RTL change that adds a cycle
        between the command and the first blended sample takes the period
        past 72.
      - High
@@ -367,14 +368,15 @@ release 1.3, and the two faults F12 and F13 that a reading of release 1.2 found.
        lp-gate-enables-fault``, and sign-off's ``slack`` check
    * - P4
      - The cycle rule protected the latency but not the block period, which
-       has 0.6 cycle of margin on the reconstruction loop.
+       has no margin on the reconstruction loop: 8x8 CUs with eight modes
+       that all fuse run at 72.0 cycles.
      - High
      - No patch adds a cycle on the loop (neighbor port, writer, template
        resident, CU start, first and fourth luma beats, decoder delay) or
        from command to first sample. The SRAM gates open on the access's own
        cycle and the read gates on the read's next cycle, as the read
        registers loaded before.
-     - The bench's ``workload`` run on the grade's copy (53 and 71.4 cycles)
+     - The bench's ``workload`` run on the grade's copy (53 and 72.0 cycles)
        under its goals; the grade's ``bench`` check
    * - P5
      - A threshold swap for power gains about 0.04 mW and spends setup
