@@ -1120,6 +1120,42 @@ module ciip_tb;
     check_cu_done("CU_DONE after a short core reset");
   endtask
 
+  // rst_n while the chroma lines of CU cu load, at each offset from 0 to
+  // last_offset cycles after the set's last beat is taken, restarting at
+  // CU next, which must match its vectors. The set's last line is held
+  // until the CU's luma beats have left, so the load begins a fixed time
+  // after that beat, and the reset acts before, during and after it.
+  task automatic chroma_load_resets(input int cu, input int next, input int last_offset);
+    int last_line_start;
+    last_line_start = nbr_offset[cu + 1] - chroma_line_beats((4 << cmd_beats[2 * cu][3:2]) + 2);
+    for (int offset = 0; offset <= last_offset; offset++) begin
+      int differing_before;
+      start_at(cu);
+      cmd_limit <= #DRIVE 2 * (cu + 1);
+      inter_limit <= #DRIVE inter_offset[cu + 1];
+      nbr_limit <= #DRIVE last_line_start;
+      wait_pred(luma_last[cu] + 1);
+      wait_cycles(40);
+      if (pred_index != luma_last[cu] + 1)
+        fail($sformatf("CU %0d: chroma beats left before Cr Lc was sent", cu));
+      nbr_limit <= #DRIVE nbr_offset[cu + 1];
+      while (nbr_index < nbr_offset[cu + 1])
+        @(posedge clk);
+      wait_cycles(offset);
+      differing_before = differing[next];
+      core_reset(4, next, 1'b0, 2 * (next + 1), nbr_offset[next + 1], inter_offset[next + 1],
+                 $sformatf("chroma lines of CU %0d (%s) loading, %0d cycles after its set's last beat", cu,
+                           size_of(cu), offset));
+      wait_config("core reset in a chroma line load");
+      wait_pred(pred_offset[next + 1]);
+      if (differing[next] != differing_before)
+        fail($sformatf("CU %0d (%s) after rst_n in the chroma line load of CU %0d, offset %0d: %0d of %0d beats differ from the model",
+                       next, size_of(next), cu, offset, differing[next] - differing_before, pred_beats_of(next)));
+      wait_cycles(20);
+      check_cu_done("CU_DONE after a reset in a chroma line load");
+    end
+  endtask
+
   // Random, intra and weight cases, with their configuration per CU
   task automatic run_case(input string name, input int gap, input int ready, input logic sample_cu_done,
                           input logic scramble);
@@ -1200,6 +1236,10 @@ module ciip_tb;
     wait_pred(pred_offset[3]);
     wait_cycles(20);
     check_cu_done("CU_DONE after the reset with clk stopped");
+
+    // rst_n while the chroma lines of a tall and of a wide CU load
+    chroma_load_resets(2, 5, 9);
+    chroma_load_resets(3, 5, 9);
 
     // Continue on CUs of random_b that need a written configuration
     release_cus(0);
