@@ -67,8 +67,9 @@ grade-function: grade-source
 
 # The test command: model and vectors, sign-off's function checks, release 1.1's design and
 # bench checks on the patched RTL with its wrong-minor run, release 1.2's design and bench
-# checks at 625 ps, release 1.3's design and bench checks on its RTL copy, the flow at full
+# checks at 625 ps, release 1.3's design and bench checks on its RTL copy, the core_reset run
+# on a scheduler that keeps the left line's second-line flag through a take, the flow at full
 # size through detailed routing and its check, the floorplan and scan targets, sign-off's
 # early checks on the placed design, and the equivalence of the last netlist with the RTL
-ci: model-test check-cases signoff-function eco-function grade-function lp-function eco-sim-fault flow-ci check-floorplan early equivalence
+ci: model-test check-cases signoff-function eco-function grade-function lp-function eco-sim-fault sim-chroma-reset-fault flow-ci check-floorplan early equivalence
 	@echo "ci: all steps passed"

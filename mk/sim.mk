@@ -35,3 +35,29 @@ sim-reset-fault:
 	@grep -m 1 'moved within .* with clk stopped' $(RESET_FAULT_DIR)/core_reset.log || \
 	  (echo "FAIL sim-reset-fault: no clock-stopped failure in $(RESET_FAULT_DIR)/core_reset.log"; exit 1)
 	@echo "PASS sim-reset-fault: core_reset fails on the faulty copy"
+
+# Copy of the RTL whose scheduler keeps the left line's second-line flag when it takes a
+# CU, so that a core reset during the first chroma line of the left store leaves the flag
+# set for the next CU's template lines
+CHROMA_FAULT_DIR := $(BUILD)/chroma_reset_fault
+CHROMA_FAULT_FILE := $(CHROMA_FAULT_DIR)/rtl/ciip_scheduler.sv
+
+.PHONY: sim-chroma-reset-fault
+
+# Expect core_reset to fail on the copy, in its resets during a chroma line load
+sim-chroma-reset-fault:
+	@rm -rf $(CHROMA_FAULT_DIR)
+	@mkdir -p $(CHROMA_FAULT_DIR)/rtl
+	@cp rtl/*.sv $(CHROMA_FAULT_DIR)/rtl/
+	@sed -i '/^      if (take) begin$$/,/^      end else if (start_luma_load) begin$$/{/^        left_second_line  <= 1.b0;$$/d}' \
+	  $(CHROMA_FAULT_FILE)
+	@test $$(diff rtl/ciip_scheduler.sv $(CHROMA_FAULT_FILE) | grep -c '^<') -eq 1 || \
+	  (echo "FAIL sim-chroma-reset-fault: the take's clear of left_second_line was not the one line removed"; exit 1)
+	@echo "running core_reset on $(CHROMA_FAULT_FILE) without the take's clear of left_second_line"
+	@if $(MAKE) --no-print-directory sim SIM_RUNS=core_reset BUILD=$(CHROMA_FAULT_DIR) \
+	    SIM_RTL="$(CHROMA_FAULT_DIR)/rtl/*.sv $(sort $(wildcard tb/models/*.v))" \
+	    > $(CHROMA_FAULT_DIR)/core_reset.log 2>&1; then \
+	  echo "FAIL sim-chroma-reset-fault: core_reset passed on the faulty copy"; exit 1; fi
+	@grep -m 1 'after rst_n in the chroma line load' $(CHROMA_FAULT_DIR)/sim/*/core_reset.log || \
+	  (echo "FAIL sim-chroma-reset-fault: no failure after a reset in a chroma line load"; exit 1)
+	@echo "PASS sim-chroma-reset-fault: core_reset fails on the faulty copy"
