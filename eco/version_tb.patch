@@ -16,12 +16,12 @@ and under writes, with 0x018 and up still RAZ/WI. Applied with patch -p1 after v
  ``make sim-reset-fault`` checks the bench itself. It copies the RTL to
  ``build/reset_fault``, ANDs ``cmd_ready``, ``inter_ready``, ``nbr_ready`` and
  ``pred_valid`` with ``rst_n`` in the copy's ``ciip_top``, and runs
-@@ -118,15 +124,17 @@
-        data part-way, restarting one CU later; with ``pred_ready`` held low
-        and a beat waiting; with ``CONFIG`` written before the reset, checking
-        the next CU against its vectors; during a ``CU_DONE`` read, with
--       ``CONFIG`` written while ``rst_n`` is low.
-+       ``CONFIG`` written while ``rst_n`` is low. ``VERSION`` is read while
+@@ -131,15 +137,17 @@
+        is held until its luma beats have left, and ``rst_n`` falls 0 to 9
+        cycles after the set's last beat is taken, so that it acts before,
+        during and after the load. After each pulse the streams restart at an
+-       8x8 CU, which must match its vectors.
++       8x8 CU, which must match its vectors. ``VERSION`` is read while
 +       ``rst_n`` is low and in the first ``hclk`` cycle after it rises.
       - R1, R3, R4, R5, S1, S3, S4
     * - ``fabric_reset``
@@ -38,7 +38,7 @@ and under writes, with 0x018 and up still RAZ/WI. Applied with patch -p1 after v
       - R2
     * - ``backpressure``
       - ``short``
-@@ -143,12 +151,16 @@
+@@ -156,12 +164,16 @@
       - Late lines
     * - ``registers``
       - ``short``
@@ -83,7 +83,7 @@ and under writes, with 0x018 and up still RAZ/WI. Applied with patch -p1 after v
    // CU_DONE read whose value may move while it waits for the core
    task automatic check_cu_done_range(input string why);
      logic [31:0] value;
-@@ -1157,6 +1165,7 @@
+@@ -1193,6 +1201,7 @@
      wait_pred(pred_offset[1] + 2);
      core_reset(20, 1, 1'b0, 7, nbr_offset[3] + 2, inter_offset[3] + 1,
                 "prediction of CU 1 part-way, every stream running");
@@ -91,7 +91,7 @@ and under writes, with 0x018 and up still RAZ/WI. Applied with patch -p1 after v
  
      // Command, neighbor packet and inter stream each stopped part-way
      wait_pred(pred_offset[3]);
-@@ -1281,6 +1290,7 @@
+@@ -1321,6 +1330,7 @@
          wait_cycles(10);
          u_ahb.check_error(CU_DONE, "CU_DONE read with rst_n low");
          u_ahb.check(ID, ID_VALUE, "ID during core reset");
@@ -99,7 +99,7 @@ and under writes, with 0x018 and up still RAZ/WI. Applied with patch -p1 after v
          u_ahb.write(SCRATCH, 32'h5ca1ab1e);
          u_ahb.check(SCRATCH, 32'h5ca1ab1e, "SCRATCH during core reset");
          u_ahb.check(STATUS, 32'h00000003, "STATUS during core reset");
-@@ -1297,6 +1307,7 @@
+@@ -1337,6 +1347,7 @@
      join
      if (!done)
        fail("register accesses during the core reset had not finished before it ended");
@@ -107,7 +107,7 @@ and under writes, with 0x018 and up still RAZ/WI. Applied with patch -p1 after v
      wait_config("core reset with a CONFIG write");
      core_config = config_of(other_cu);
      check_cu_done_range("CU_DONE after the core reset");
-@@ -1323,9 +1334,11 @@
+@@ -1363,9 +1374,11 @@
        fail($sformatf("SCRATCH written in the first cycle after hresetn read 0x%08h, expected 0x%08h", data, value));
      $display("[%0d] hresetn high, write and read in its first cycle", cycle);
      u_ahb.check(CONFIG, CONFIG_DEFAULT, "CONFIG after hresetn");
@@ -119,7 +119,7 @@ and under writes, with 0x018 and up still RAZ/WI. Applied with patch -p1 after v
      load_case("short");
      reset_both();
      set_traffic(20, 80);
-@@ -1354,14 +1367,26 @@
+@@ -1394,14 +1407,26 @@
  
      wait_pred(pred_offset[4] + 1);
      fabric_reset("streams running, bus idle");
@@ -153,7 +153,7 @@ and under writes, with 0x018 and up still RAZ/WI. Applied with patch -p1 after v
      fabric_reset("streams running, bus idle");
      fabric_release(32'h600dd00d);
      wait_pred(pred_offset[cu_count]);
-@@ -1403,13 +1428,16 @@
+@@ -1443,13 +1468,16 @@
    // Register accesses
    task automatic run_registers();
      logic [31:0] data;
@@ -172,7 +172,7 @@ and under writes, with 0x018 and up still RAZ/WI. Applied with patch -p1 after v
      u_ahb.check(ID, ID_VALUE, "ID with the core in reset");
      u_ahb.check(STATUS, 32'h00000003, "STATUS with the core in reset");
      u_ahb.check_error(CU_DONE, "CU_DONE read with rst_n low");
-@@ -1424,6 +1452,7 @@
+@@ -1464,6 +1492,7 @@
      u_ahb.check(STATUS, 32'd0, "STATUS");
      u_ahb.check(CU_DONE, 32'd0, "CU_DONE");
      u_ahb.check(SCRATCH, 32'd0, "SCRATCH");
@@ -180,7 +180,7 @@ and under writes, with 0x018 and up still RAZ/WI. Applied with patch -p1 after v
  
      // Writable bits
      u_ahb.write(ID, 32'hffffffff);
-@@ -1442,6 +1471,23 @@
+@@ -1482,6 +1511,23 @@
      u_ahb.check(SCRATCH, 32'hffffffff, "SCRATCH after writing ones");
      u_ahb.write(SCRATCH, 32'h5a5aa5a5);
      u_ahb.check(SCRATCH, 32'h5a5aa5a5, "SCRATCH");
@@ -204,7 +204,7 @@ and under writes, with 0x018 and up still RAZ/WI. Applied with patch -p1 after v
      u_ahb.write_then_read(CONFIG, 32'h00000000, STATUS, data, 1'b0);
      if (data[1] !== 1'b1)
        fail($sformatf("STATUS 0x%08h in the cycle after a CONFIG write, CONFIG_PENDING is not 1", data));
-@@ -1450,11 +1496,15 @@
+@@ -1490,11 +1536,15 @@
      $display("[%0d] register reset values and writable bits checked", cycle);
  
      // Unused offsets read zero and ignore writes, including aliases
@@ -222,7 +222,7 @@ and under writes, with 0x018 and up still RAZ/WI. Applied with patch -p1 after v
      foreach (unused[i]) begin
        u_ahb.write(unused[i], 32'hffffffff);
        u_ahb.check(unused[i], 32'd0, $sformatf("unused offset 0x%03h", unused[i]));
-@@ -1462,6 +1512,7 @@
+@@ -1502,6 +1552,7 @@
      u_ahb.check(CONFIG, 32'd0, "CONFIG after the unused offsets");
      u_ahb.check(SCRATCH, 32'h5a5aa5a5, "SCRATCH after the unused offsets");
      u_ahb.check(ID, ID_VALUE, "ID after the unused offsets");
@@ -230,7 +230,7 @@ and under writes, with 0x018 and up still RAZ/WI. Applied with patch -p1 after v
      $display("[%0d] unused offsets checked", cycle);
  
      // hsize and the byte address are ignored
-@@ -1513,8 +1564,10 @@
+@@ -1553,8 +1604,10 @@
          u_ahb.check_error(CU_DONE, "CU_DONE read with rst_n low");
          u_ahb.check(SCRATCH, 32'h13579bdf, "SCRATCH during core reset");
          u_ahb.check(STATUS, 32'h00000003, "STATUS during core reset");
