@@ -16,7 +16,7 @@ and under writes, with 0x018 and up still RAZ/WI. Applied with patch -p1 after v
  ``make sim-reset-fault`` checks the bench itself. It copies the RTL to
  ``build/reset_fault``, ANDs ``cmd_ready``, ``inter_ready``, ``nbr_ready`` and
  ``pred_valid`` with ``rst_n`` in the copy's ``ciip_top``, and runs
-@@ -131,15 +137,17 @@
+@@ -134,15 +140,17 @@
         is held until its luma beats have left, and ``rst_n`` falls 0 to 9
         cycles after the set's last beat is taken, so that it acts before,
         during and after the load. After each pulse the streams restart at an
@@ -38,7 +38,7 @@ and under writes, with 0x018 and up still RAZ/WI. Applied with patch -p1 after v
       - R2
     * - ``backpressure``
       - ``short``
-@@ -156,12 +164,16 @@
+@@ -159,12 +167,16 @@
       - Late lines
     * - ``registers``
       - ``short``
