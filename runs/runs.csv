@@ -65,3 +65,4 @@ s23,8ad5498 with the VERSION patch,make signoff-1.2: g2 (release 1.2) at 625 ps 
 s24,8ad5498 with the VERSION and power patches,make signoff-1.3: l3 (release 1.3) with --record from a clean clone of c1a4883,signoff,19.4,0,10.0,,0,123786,17978.3,240.3 x 192.24,65.6,s21_mended_releases.rst
 s25,8ad5498,make signoff-1.0 with --release: r14 (release 1.0) from a clean clone of 05c8cff; bench with resets in chroma line loads,signoff,18.0,0,9.7,,0,123180,17772.9,240.3 x 192.24,65.1,s25_core_reset_chroma_loads.rst
 s26,8ad5498 with the VERSION and power patches,make signoff-1.3 with --release: l3 (release 1.3) from a clean clone of 05c8cff; bench with resets in chroma line loads,signoff,19.4,0,10.0,,0,123786,17978.3,240.3 x 192.24,65.6,s25_core_reset_chroma_loads.rst
+s27,8ad5498 with the VERSION patch,make signoff-1.1 with --release: e2 (release 1.1) from a clean clone of 45efb30; bench with resets in chroma line loads,signoff,18.0,0,9.7,,0,123207,17775.4,240.3 x 192.24,65.1,s25_core_reset_chroma_loads.rst

@@ -11,6 +11,9 @@ empty home folder and the locked limits beside it, with the release bars::
 
   make signoff-1.0 SIGNOFF_ARGS=--release
 
+Run s27 ran on commit 45efb30, whose changes after 05c8cff touch only the
+bench's README and that README's part of release 1.1's bench patch.
+
 ``--release`` also compares each figure with the release's rows of
 ``runs/signoff.csv``, which runs s21 to s24 wrote. Wall time is read from the
 clock around each make call, and peak memory in use is the machine's used
@@ -34,6 +37,11 @@ memory (``free -m``), read every 10 s beside the call.
      - 69 min
      - 31,692 MiB
      - ``SIGNOFF PASS ciip_lp: 31 passed``
+   * - s27
+     - ``signoff-1.1``, 45efb30
+     - 71 min
+     - 30,222 MiB
+     - ``SIGNOFF PASS ciip_eco1: 32 passed``
 
 Run s25: release 1.0 on layout r14
 ----------------------------------
@@ -164,3 +172,63 @@ The own checks beside it and after it::
   PASS equivalence: 6_final.v equals the RTL
   PASS handoff_sdc: every port within 1.0 ps of sign-off in func, shift at SS, TT, FF (worst 0.001 ps, 91 s)
   PASS gates
+
+Run s27: release 1.1 on layout e2
+---------------------------------
+
+r14 and then e2 were rebuilt in the clone, and every figure equals run s22's:
+the patched synthesis gave 106,935 cells and e2 holds 123,207 placed, setup
++18.0 ps at SS, hold +9.7 ps at FF, scan shift +472.2 ps, 96.04 mW at TT. The
+record check found all 18 recorded figures within their bounds, the frozen
+check held e2 to r14, the fault check showed the bench failing on the wrong
+minor field, and the gate-level check passed the longer ``core_reset`` run,
+with the patch's ``VERSION`` reads, on both netlists from every start. The
+mutant check caught 30 of 30 mutants and 19 of 20 control mutants (survivor
+108). The equivalence check passed beside it.
+
+Among the sign-off run's lines, with its verdict::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  rebuilt      10 of 10 items passed, 2 s
+  PASS  size         2 of 2 items passed, 80 s
+  PASS  design       14 of 14 items passed, 86 s
+  PASS  placement    4 of 4 items passed, 87 s
+  PASS  structure    7 of 7 items passed, 115 s
+  PASS  grid         7 of 7 items passed, 122 s
+  PASS  frozen       6 of 6 items passed, 380 s
+  PASS  equiv        6 of 6 items passed, 553 s
+  PASS  crossings    6 of 6 items passed, 602 s
+  PASS  lvs          7 of 7 items passed, 670 s
+  PASS  coverage     3 of 3 items passed, 806 s
+  PASS  bench        16 of 16 items passed, 1204 s
+  PASS  electrical   13 of 13 items passed, 1223 s
+  PASS  parasitics   3 of 3 items passed, 1229 s
+  PASS  slack        36 of 36 items passed, 1232 s
+  PASS  corners      11 of 11 items passed, 1232 s
+  PASS  power        4 of 4 items passed, 1539 s
+  PASS  ir           2 of 2 items passed, 1747 s
+  PASS  macros       15 of 15 items passed, 2104 s
+  PASS  routing      6 of 6 items passed, 2295 s
+  PASS  exceptions   3 of 3 items passed, 2433 s
+  PASS  constrained  19 of 19 items passed, 2434 s
+  PASS  clocks       16 of 16 items passed, 2434 s
+  PASS  sdc          23 of 23 items passed, 2434 s
+  PASS  gatesim      24 of 24 items passed, 2516 s
+  PASS  drc          3 of 3 items passed, 3062 s
+  PASS  rtl          7 of 7 items passed, 3171 s
+  PASS  mutants      2 of 2 items passed, 3291 s
+  PASS  goals        8 of 8 items passed, 0 s
+  PASS  faults       1 of 1 items passed, 131 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS ciip_eco1: 32 passed; not applicable: antenna, levels
+
+The own checks beside it and after it::
+
+  PASS slvt_share_pct 5.18 (limit 28.0)
+  PASS clock_figures: clock_insertion_ps 310.0, clock_skew_ps 44.1, port_register_spread_ps 11.5 (worst of SS TT FF)
+  PASS scan_chain_longest 382 (limit 450)
+  PASS xprop_unknown_samples 0
+  PASS xprop_unknown_samples 0
+  PASS check_views: liberty_arc_error_ps SS 4.12, TT 3.29, FF 2.99 (limit 5.0 ps)
+  PASS equivalence: 6_final.v equals the RTL
+  PASS handoff_sdc: every port within 1.0 ps of sign-off in func, shift at SS, TT, FF (worst 0.001 ps, 120 s)
